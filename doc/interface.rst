@@ -1,0 +1,458 @@
+Interface
+=========
+
+Oronsay-BIN is seen by the GPU through four interfaces: the geometry stream from the geometry engine, eight raster links to the raster engines, an AXI4-Lite register port, and the scan port. Every port of the top level ``binner`` is listed below, then the port of the hardened partition ``binner_partition``. Cycle numbers count core clock (``clk``) cycles. A handshake happens in a cycle whose rising edge at the end sees both valid and ready high.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 850 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     - west
+     - AXI clock, ``clk`` divided by two, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, synchronous to ``clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - west
+     - AXI reset, active low, synchronous to ``axi_clk``
+   * - ``geom_valid``
+     - in
+     - 1
+     - west
+     - geometry word valid
+   * - ``geom_ready``
+     - out
+     - 1
+     - west
+     - geometry word accepted
+   * - ``geom_data``
+     - in
+     - 128
+     - west
+     - geometry word
+   * - ``rastN_valid``
+     - out
+     - 1
+     - north (N = 0 to 3), south (N = 4 to 7)
+     - raster word valid on link N
+   * - ``rastN_ready``
+     - in
+     - 1
+     - as above
+     - raster engine N takes the word
+   * - ``rastN_data``
+     - out
+     - 160
+     - as above
+     - raster word on link N
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - west
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - west
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - west
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     -
+     - west
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - west
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 36
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 36
+     - west
+     - scan chain outputs
+
+The AXI port has no ``AxPROT`` signals, because no register depends on the access type. In the RTL the scan chains are not yet stitched: ``scan_in`` is unread and ``scan_out`` is driven low until scan insertion in the layout flow.
+
+Every valid and data output leaves a flip-flop next to its pin. Every data input goes to a flip-flop. A ready input drives the load enable of the output register and the pop of the FIFO behind it directly, so a word is never lost or repeated.
+
+Geometry stream
+---------------
+
+A geometry word is accepted in every cycle with ``geom_valid`` and ``geom_ready`` high. The source must hold ``geom_data`` stable while ``geom_valid`` is high and not yet accepted. ``geom_ready`` comes from the flip-flop of a two-entry skid buffer.
+
+.. list-table:: Geometry word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 19:0
+     - ``x0``
+     - vertex 0 x, signed S15.4 fixed point, in 1/16 pixel
+   * - 39:20
+     - ``y0``
+     - vertex 0 y
+   * - 59:40
+     - ``x1``
+     - vertex 1 x
+   * - 79:60
+     - ``y1``
+     - vertex 1 y
+   * - 99:80
+     - ``x2``
+     - vertex 2 x
+   * - 119:100
+     - ``y2``
+     - vertex 2 y
+   * - 120
+     - ``new_state``
+     - close the open batch before this triangle
+   * - 121
+     - ``flush``
+     - close the batch after this triangle
+   * - 127:122
+     - ``flags[7:2]``
+     - passed through in the record
+
+Bins and partitions
+~~~~~~~~~~~~~~~~~~~
+
+The screen is 3840 x 2160 pixels in bins of 128 x 128 pixels, 30 columns by 17 rows. With ``xmin``, ``xmax``, ``ymin`` and ``ymax`` the signed minimum and maximum of the three vertices, a triangle is culled when ``xmax < 0``, ``ymax < 0``, ``xmin >= 61440`` or ``ymin >= 34560``. Otherwise its bin range is
+
+* ``bx_min = clamp(xmin >>> 11, 0, 29)``, ``bx_max = clamp(xmax >>> 11, 0, 29)``
+* ``by_min = clamp(ymin >>> 11, 0, 16)``, ``by_max = clamp(ymax >>> 11, 0, 16)``
+
+and it covers every bin in that rectangle. Its coverage is the number of those bins, ``(bx_max - bx_min + 1) * (by_max - by_min + 1)``. A culled triangle covers no bin and is not stored, but its ``new_state`` and ``flush`` flags still act.
+
+Bin (bx, by) has the global number ``30 * by + bx`` and belongs to partition ``p = (bx + 3 * by) mod 8``, which drives raster link p. In bin row by, partition p owns the columns ``c``, ``c + 8``, ``c + 16`` and ``c + 24`` that are below 30, with ``c = (p - 3 * by) mod 8``. Its local bin index counts its bins in order of global number, from 0. Every partition owns 63 or 64 bins. The number of bins of partition p covered by a triangle is written k_p, and K is the largest k_p.
+
+Batches
+~~~~~~~
+
+A batch holds up to 256 stored triangles, each with its index (0 to 255) in order of acceptance. A batch is closed by the first of these causes:
+
+.. list-table:: Close causes
+   :header-rows: 1
+
+   * - Cause
+     - Close
+   * - ``new_state`` on a triangle while the open batch holds a stored triangle
+     - before that triangle, which becomes index 0 of the next batch
+   * - ``flush`` on a triangle
+     - after that triangle
+   * - the triangle takes index 255
+     - after that triangle
+   * - the coverage of the open batch's stored triangles reaches ``BIN_BUDGET`` (if not 0)
+     - after that triangle
+   * - a write of 1 to ``COMMAND.FLUSH``
+     - at once, between two triangles
+
+A batch that holds no stored triangle is never closed, so no close cause acts on an empty batch, and the batch sequence does not advance. ``BIN_BUDGET`` is sampled when a batch receives its first stored triangle, so a write takes effect from the next batch on.
+
+Rate and close decision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each triangle is issued to the partitions by the top in its issue cycle and holds the issue slot for ``max(1, K)`` cycles, so the top bins one triangle a cycle while no triangle covers more than one bin of any partition. For triangle i accepted in cycle g(i), the issue cycle is
+
+``issue(i) = max(g(i) + 5, issue(i-1) + max(1, K(i-1)))``
+
+unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. A close decision is made in the issue cycle of the triangle that closes the batch: the closing triangle for ``flush``, slots and budget, and the ``new_state`` triangle for a close before it. A ``COMMAND.FLUSH`` write accepted in AXI cycle a reaches the core in the core cycle after the rising edge that ends a, and the decision is made in the next free issue slot.
+
+Turnaround
+~~~~~~~~~~
+
+A close is without contention when replay of every earlier batch has finished on every link, the links are ready, and the top's pipeline and the partitions' input FIFOs hold nothing older than the closing word. Then the first primitive of the closed batch is valid on each raster link that receives one no more than 16 cycles after the close decision. The design reaches it in 10 cycles. This holds whatever the closing triangle covers, because replay of a closed batch starts behind the partition's walk of the last triangle's bins.
+
+Two-buffer cost
+~~~~~~~~~~~~~~~
+
+Each partition stores one batch while it replays the previous one. When a partition has not finished replaying batch n by the time batch n + 1 is closed, the words of batch n + 2 for that partition wait in its input FIFO until the last record of batch n has been read, and then for at most 4 more cycles while the buffer is released. Once the FIFO is full, the top stops. This costs binning at most 12 cycles a batch, and happens only when one partition receives nearly every primitive of consecutive batches. Replay itself continues without an idle cycle from batch n + 1 into batch n + 2 wherever batch n + 2 was closed before the last bin of batch n + 1 started.
+
+Raster links
+------------
+
+Link N carries the primitives of every bin of partition N. A word is transferred in every cycle with ``rastN_valid`` and ``rastN_ready`` high. Once valid, a word is held unchanged until it is taken. While ready is high the link emits one primitive a cycle, with no idle cycle between the nonempty bins of a batch.
+
+.. list-table:: Raster word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 127:0
+     - record
+     - the geometry word as received
+   * - 135:128
+     - index
+     - the primitive's index in its batch
+   * - 144:136
+     - bin
+     - global bin number, ``30 * by + bx``
+   * - 145
+     - first in bin
+     - first primitive of this bin in this batch
+   * - 146
+     - last in bin
+     - last primitive of this bin in this batch
+   * - 147
+     - last of batch
+     - last primitive of this batch on this link
+   * - 159:148
+     - sequence
+     - batch sequence number, counting closed batches from 0 after the core reset, modulo 4096
+
+Order on a link: batches in sequence order, within a batch the bins in ascending global number, and within a bin the primitives in ascending index, which is the order of acceptance. A primitive that covers several bins of a partition appears once in each. A batch with no primitive for a link sends nothing on it.
+
+AXI4-Lite register port
+-----------------------
+
+The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready`` and ``s_axi_wready`` together, and accepts no further write until the response has been taken. It accepts one read at a time in the same way. The response is valid from the cycle after acceptance. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Description
+   * - 0x000
+     - ``INFO``
+     - RO
+     - constant
+     - 0x0008_0100
+     - [15:0] batch depth (256), [23:16] partitions (8)
+   * - 0x004
+     - ``BIN_BUDGET``
+     - RW
+     - ``axi_clk``
+     - 0
+     - [16:0] coverage budget of a batch, 0 for none; [31:17] read as 0
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - ``axi_clk``
+     -
+     - [0] ``FLUSH``: writing 1 closes the open batch; reads return 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - ``clk``
+     - 0
+     - [0] idle, [1] batch open, [15:8] partition idle, [24:16] stored triangles in the open batch
+   * - 0x010
+     - ``TRIANGLE_COUNT``
+     - RO
+     - ``clk``
+     - 0
+     - triangles accepted on the geometry stream
+   * - 0x014
+     - ``CULLED_COUNT``
+     - RO
+     - ``clk``
+     - 0
+     - triangles culled
+   * - 0x018
+     - ``BATCH_COUNT``
+     - RO
+     - ``clk``
+     - 0
+     - batches closed
+   * - 0x01C
+     - ``COVERAGE_LO``
+     - RO
+     - ``clk``
+     - 0
+     - bits 31:0 of the 48-bit sum of the coverage of stored triangles; a read also loads ``COVERAGE_HI``
+   * - 0x020
+     - ``COVERAGE_HI``
+     - RO
+     - ``axi_clk``
+     - 0
+     - [15:0] bits 47:32 of the sum, as sampled by the last read of ``COVERAGE_LO``
+   * - 0x040 + 4N
+     - ``PRIMITIVE_COUNT_N``
+     - RO
+     - ``clk``
+     - 0
+     - primitives taken on raster link N (N = 0 to 7)
+
+``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap.
+
+Writes to ``BIN_BUDGET`` use ``s_axi_wstrb``. A write to ``COMMAND`` acts when ``s_axi_wstrb[0]`` and ``s_axi_wdata[0]`` are both 1. A write to a read-only register, and an access to any offset not listed, is answered with SLVERR and has no effect; a read of it returns 0. Every other access is answered with OKAY.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is taken through a pipeline of flip-flops in its own domain, so the logic leaves reset up to three cycles of its clock after the reset input is released. No port accepts a transfer while the logic behind it is in reset: ``geom_ready`` is low during a core reset, the AXI ready outputs are low during an AXI reset, and every ``rastN_valid`` is low during a core reset.
+
+A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers: a write of ``COMMAND.FLUSH`` is refused with SLVERR and has no effect, and the registers of the ``clk`` domain read as 0.
+
+An AXI reset alone returns ``BIN_BUDGET`` to 0 (taken by the core at its next batch start) and ``COVERAGE_HI`` to 0, and drops the transaction in flight without a response. Binning and replay go on.
+
+Commands cross from ``axi_clk`` to ``clk`` as a toggle and its core copy. During a core reset the copy takes the toggle's value, and during an AXI reset the toggle takes the copy's value, so a reset of one domain alone never fires a command nor loses one that was answered with OKAY before the reset of the core. A command answered with OKAY just before an AXI reset still acts.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a read and a write of ``BIN_BUDGET`` accepted in the same AXI cycle
+     - the read returns the value before the write
+   * - a ``BIN_BUDGET`` write while a batch is open
+     - the open batch keeps the budget it started with
+   * - ``COMMAND.FLUSH`` while triangles stream in
+     - the batch closes between two issued triangles; triangles accepted before the write response may fall on either side, and the order of triangles is kept
+   * - ``COMMAND.FLUSH`` with an empty open batch, or a second ``FLUSH`` before the first has closed the batch
+     - no further close
+   * - ``COMMAND.FLUSH`` during a core reset
+     - SLVERR, no close
+   * - ``new_state`` and ``flush`` on one triangle
+     - the batch closes before it, and the new batch closes after it
+   * - ``new_state`` or ``flush`` on a culled triangle
+     - the close acts as on a stored one; a culled triangle itself takes no index
+   * - a triangle that takes index 255 and carries ``flush``, or spends the budget
+     - one close after it
+   * - a read of ``COVERAGE_LO`` while the sum carries into bit 32
+     - ``COVERAGE_LO`` and the sampled ``COVERAGE_HI`` come from the same cycle
+   * - counters read while the counted event happens
+     - the value before or after that event
+   * - a partition writing bin l of a batch while replay of that batch reads it
+     - replay reads bin l only after the last write of the batch to it, so every primitive of the bin is replayed
+   * - a closed batch while the other buffer is still replayed
+     - it waits, stored, and replay moves to it after the last pick of the batch before
+
+Partition port
+--------------
+
+Each ``binner_partition`` is driven by the top's broadcast spine and drives one raster link. It learns its identity from ``partition_id``, tied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - inner
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - inner
+     - core reset from the top's reset pipeline, active low, synchronous
+   * - ``partition_id``
+     - in
+     - 3
+     - inner
+     - partition number p, static
+   * - ``bcast_valid``
+     - in
+     - 1
+     - inner
+     - broadcast word valid
+   * - ``bcast_data``
+     - in
+     - 167
+     - inner
+     - broadcast word
+   * - ``credit_return``
+     - out
+     - 1
+     - inner
+     - one cycle high for every word popped from the input FIFO
+   * - ``idle``
+     - out
+     - 1
+     - inner
+     - no word, batch or primitive held
+   * - ``rast_valid``, ``rast_ready``, ``rast_data[159:0]``
+     - out, in, out
+     -
+     - outer
+     - raster link, as at the top
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     -
+     - inner
+     - scan
+
+.. list-table:: Broadcast word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 127:0
+     - record
+     - the geometry word
+   * - 135:128
+     - index
+     - index of the triangle in its batch
+   * - 140:136, 145:141
+     - ``bx_min``, ``bx_max``
+     - clamped bin columns
+   * - 150:146, 155:151
+     - ``by_min``, ``by_max``
+     - clamped bin rows
+   * - 156
+     - triangle
+     - the word carries a stored triangle
+   * - 157
+     - close before
+     - close the open batch before the triangle
+   * - 158
+     - close after
+     - close the open batch after the triangle, or at once in a word without one
+   * - 166:159
+     - target
+     - bit p set when the triangle covers a bin of partition p
+
+A partition takes a word into its input FIFO when ``bcast_valid`` is high and the word carries a close bit or its own target bit; it ignores every other word. The FIFO holds 8 words. The top keeps one credit counter a partition, reset to 8, sends a word only when every partition that takes it has a credit, and returns the credit when ``credit_return`` is seen. The broadcast word is registered at the partition's input, and a word that arrives at the port in cycle t of an uncontended close gives the closed batch's first primitive at ``rast_valid`` by cycle t + 9. Every partition counts the closes it takes to keep the batch sequence, so all eight count alike.
+
+Scan
+----
+
+``scan_in[k]`` and ``scan_out[k]`` carry chain k. Chains 0 to 3 belong to the top's own flip-flops. Chain 4 + 4p + j is chain j of partition p. Scan flip-flops capture on the rising edge of their clock, and every clock gate passes the clock while ``scan_en`` is high. In shift mode both clocks run at 100 MHz from the tester, and ``scan_en`` is held at 1.
