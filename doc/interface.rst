@@ -190,7 +190,7 @@ Each triangle is issued to the partitions by the top in its issue cycle and hold
 
 ``issue(i) = max(g(i) + 5, issue(i-1) + max(1, K(i-1)))``
 
-unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. A close decision is made in the issue cycle of the triangle that closes the batch: the closing triangle for ``flush``, slots and budget, and the ``new_state`` triangle for a close before it. A ``COMMAND.FLUSH`` write accepted in AXI cycle a reaches the core in the core cycle after the rising edge that ends a, and the decision is made in the next free issue slot.
+unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. A close decision is made in the issue cycle of the triangle that closes the batch: the closing triangle for ``flush``, slots and budget, and the ``new_state`` triangle for a close before it. A ``COMMAND.FLUSH`` write accepted at the rising edge that ends core cycle A is decided in cycle A + 2 at the earliest, in the first free issue slot from then on. If a stored triangle is issued in that slot, the close rides on it as a close before it; otherwise the close is issued as a word of its own. A ``FLUSH`` therefore never delays a triangle, and the issue formula above holds with it.
 
 Turnaround
 ~~~~~~~~~~
