@@ -359,6 +359,10 @@ Requests that meet
      - replay reads bin l only after the last write of the batch to it, so every primitive of the bin is replayed
    * - a closed batch while the other buffer is still replayed
      - it waits, stored, and replay moves to it after the last pick of the batch before
+   * - a close word behind triangles in a partition's input FIFO
+     - the close is taken when the word reaches the head of the FIFO, in order with the words ahead of it
+   * - a close while both buffers of a partition are busy
+     - the close is taken at once, since it needs no buffer; only the next triangle waits for a free buffer
 
 Partition port
 --------------

@@ -1,0 +1,462 @@
+Specification
+=============
+
+Oronsay-BIN is the primitive binner of a sort-middle GPU front end. It takes
+post-transform triangles from the geometry engine, sorts them by bounding box
+into 128 x 128 pixel screen bins, and replays each batch bin by bin, in API
+order, to eight raster engines. The top level ``binner`` computes bin ranges
+and closes batches. It broadcasts every triangle to eight instances of the
+hardened partition ``binner_partition``, each of which stores one batch while
+it replays the one before to its own raster engine. The block is built in
+ASAP7 at 850 MHz with RVT and LVT cells only.
+
+The ports, word formats, registers, close rules and port latencies are given
+in the interface document and are not repeated here.
+
+Function
+--------
+
+Screen and bins
+~~~~~~~~~~~~~~~
+
+The screen is 3840 x 2160 pixels, 30 x 17 bins, 510 bins in all. The bin
+range of a triangle is its bounding box clamped to the screen, and its
+coverage is the number of bins in that range. A triangle whose box misses the
+screen is culled and stored nowhere, but its close flags still act. The
+culling and clamping rules are in the interface document, section Bins and
+partitions.
+
+Partitions
+~~~~~~~~~~
+
+Bin (bx, by) belongs to partition ``(bx + 3 by) mod 8``, which drives raster
+link p. Each partition owns 63 or 64 bins and numbers them from 0 in order of
+global bin number (its local bin index). A bounding box of at most 3 x 2,
+2 x 3, 8 x 1 or 1 x 8 bins covers at most one bin of each partition, so most
+triangles cost one cycle. The local index is found from a table of the first
+local index of each bin row, indexed by the row and the partition number.
+
+Batches
+~~~~~~~
+
+A batch holds up to 256 stored triangles (the batch depth, a sizing
+parameter in the range 128 to 256). A triangle's index in its batch is its
+order of acceptance. A batch is closed when its slots fill, when the coverage
+budget in ``BIN_BUDGET`` is spent, by ``new_state`` (before the triangle), by
+``flush`` (after it), or by the ``COMMAND.FLUSH`` register. An empty batch is
+never closed. Every partition counts the closes it receives, so the batch
+sequence number is the same in all eight without any exchange between them.
+
+Binning rate
+~~~~~~~~~~~~
+
+The top issues one triangle a cycle while no triangle covers more than one
+bin of any partition, and otherwise holds each triangle for K cycles, where K
+is the largest number of bins that it covers in one partition. Every
+partition writes one mask word a cycle, so it keeps pace with the top and its
+input FIFO holds only the words in flight. The issue cycle of each triangle is
+given in the interface document, section Rate and close decision.
+
+Replay order
+~~~~~~~~~~~~
+
+Each partition replays a closed batch in ascending local bin order, which is
+ascending global bin order on its link, and within a bin in ascending index.
+It sends one primitive a cycle while the link is ready, with no idle cycle
+between the nonempty bins of a batch, and none across a batch boundary when
+the next batch was closed before the last bin of the current one started.
+
+Turnaround
+~~~~~~~~~~
+
+A close without contention reaches the first primitive of the closed batch at
+every raster link in 10 cycles, against the limit of 16. This holds whatever
+the closing triangle covers, because replay starts behind the writer's walk
+of the last triangle. The budget is:
+
+=============================================  ======
+step                                           cycles
+=============================================  ======
+closing word in the spine source register      1
+spine to the partition input register          1
+input FIFO (bypassed when empty) and close     1
+first nonempty bin, mask read address          1
+mask read and working mask load                2
+pick and index register                        1
+record read into the output FIFO               2
+raster link register                           1
+total                                          10
+=============================================  ======
+
+Two-buffer cost
+~~~~~~~~~~~~~~~
+
+A partition has two buffers. When its replay of batch n has not finished by
+the close of batch n + 1, the words of batch n + 2 for it wait in its input
+FIFO until batch n's buffer is released, and the top stops once that FIFO is
+full. This happens only when one partition receives nearly every primitive of
+consecutive batches. The bound on the cost is in the interface document,
+section Two-buffer cost, and the reference model predicts the exact cycle
+count for the testbench.
+
+Resets
+~~~~~~
+
+Each clock domain has its own synchronous reset, taken through a pipeline of
+flip-flops in that domain, and the logic leaves reset up to three cycles after
+the input is released. What a reset of each domain alone does at the ports is
+given in the interface document, section Resets. Inside the design a core
+reset clears the top's pipeline, the batch sequence, the credit counters, the
+counters and, in every partition, the input FIFO, the buffer states, the
+slice flags and every valid bit of the replay pipeline. The mask and record
+macros are not cleared, because the slice flags hide their contents. The
+configuration registers on ``axi_clk`` keep their values. A command toggle
+and its core copy follow each other during a reset of either side, so a
+reset of one domain alone neither fires nor loses a command.
+
+Units
+-----
+
+=================  ===================  ===========================================
+level              unit                 job
+=================  ===================  ===========================================
+binner             ``geom_input``       two-entry skid buffer on the geometry stream
+binner             ``bbox``             bounding box, bin range and culling, two stages
+binner             ``coverage``         bins covered in each partition, K, coverage
+binner             ``batch_control``    issue pacing, slots, budget, close decision, sequence
+binner             ``broadcast``        spine source register, target mask, credit counters
+binner             ``axi_regs``         AXI4-Lite slave and configuration on ``axi_clk``, counters and status on ``clk``
+binner             ``reset_pipe``       reset pipelines of both domains
+binner_partition   ``bin_input``        input register, 8-entry FIFO, credit return
+binner_partition   ``bin_writer``       walks the covered local bins, one mask write a cycle, record write in the first
+binner_partition   ``slice_flags``      written flag per buffer, bin and slice, nonempty bins
+binner_partition   ``replay``           bin selector, prefetch queue, working mask and pick, record read
+binner_partition   ``link_out``         4-entry output FIFO and raster link register
+binner_partition   ``swap_control``     buffer states, fill buffer, release, batch sequence
+=================  ===================  ===========================================
+
+The partition has no parameter that the top overrides. It learns its number
+from ``partition_id``, tied at the top. SRAMs, clock gates and the tie-off of
+scan outputs stand behind the wrappers ``sram_record``, ``sram_mask`` and
+``clock_gate``. The clock gate wraps ICGx1_ASAP7_75t_R with its test enable on
+``scan_en``. The wrapper of the mask macro carries the project's own
+simulation model, because the model shipped with the kit has the wrong ports.
+
+Memories
+--------
+
+Each partition holds six macros, 48 in the block.
+
+======================  =====  ============================================  =================
+macro                   count  contents                                      address
+======================  =====  ============================================  =================
+fakeram_256x128         2      one buffer's primitive records                index
+fakeregfile_128x64      4      slice s, bits 64s to 64s + 63 of every mask   buffer, local bin
+======================  =====  ============================================  =================
+
+A record is the 128-bit geometry word as received. A mask holds one bit per
+index of the batch, 256 bits in four slices. The writer uses only the fill
+buffer and replay only the drain buffer, so each record macro sees one side
+at a time, and the mask macros use their write port for binning and their
+read port for replay.
+
+The masks are never cleared in the array. A flag per buffer, local bin and
+slice (512 flip-flops) records whether the slice was written in the current
+batch. The first write of a slice writes all 64 bits with only the
+primitive's bit set, and later writes use the write mask. Replay ANDs each
+slice with its flag, so stale and power-up contents never reach a link. The
+OR of a bin's four flags is its nonempty bit.
+
+Replay
+------
+
+The bin selector holds a 64-bit remaining-bins register for the batch that it
+is reading and takes its lowest set bit each cycle. It issues the mask read of
+that bin into a prefetch queue of 3 entries, which counts the reads still in
+the macro, so a run of single-primitive bins still sends one primitive a
+cycle. Every queue entry carries the buffer tag, the bin, and a last-bin bit
+that is set when no remaining bin follows. The slice flags are sampled into
+the entry at the edge at which the macro reads, so flags and data come from
+the same cycle.
+
+The pick is one cycle. The registered 256-bit working mask gives its lowest
+set bit as the index, the bit is cleared, and the next working mask is
+selected. The search is split into four 64-bit groups with registered group
+flags, so the loop holds one 64-bit search and a four-way select. The working
+mask is loaded from the queue head at the edge that ends the current bin's
+last pick, with the last-pick test computed beside the search, or in any
+cycle without a working mask. The index register carries the tag, bin, index
+and the first-in-bin, last-in-bin and last-of-batch bits, and addresses the
+record macro of its tag in the next cycle. The record is captured in the
+output FIFO. A pick waits only for a free output FIFO entry, counting the
+index register and the record read in flight, and never for
+``rast_ready`` directly.
+
+Batch swap
+----------
+
+A close reaches every partition as a bit of a broadcast word:
+
+* close-after on the triangle that fills the slots, spends the budget or
+  carries ``flush``
+* close-before on a ``new_state`` triangle
+* close-after on a word without a triangle, only for ``COMMAND.FLUSH``
+
+A partition takes the word when it carries a close bit or its own target
+bit. Each buffer is free, filling, closed or in replay. The rules below were
+fixed by the batch swap models (see Verification), and the RTL keeps them.
+
+1. A close is taken at the input FIFO head, in order with the words ahead of
+   it, and never when its word enters the FIFO. A close-after is taken in
+   the cycle that pops its word, which is the cycle of the triangle's record
+   write and first mask write. A close-before is taken when its word is at
+   the head and the walk before it has ended, ahead of the triangle.
+2. A close needs no buffer. The close of a batch that holds no triangle of
+   the partition only advances the partition's batch count. A close-only
+   word, and the close-before of a triangle word, are taken even while both
+   buffers hold batches. Only a triangle waits at the head for a fill
+   buffer, and a flag records that its close-before has been taken, so that
+   it is not taken twice.
+3. The fill buffer is taken when the first triangle of a batch reaches the
+   head and a buffer is free. The buffer keeps the batch count of that time
+   as the sequence number of its batch.
+4. The bin selector starts a closed batch in the cycle after its close, and
+   the next closed batch in the cycle after it has issued the last read of
+   the one before. Its remaining-bins register is loaded with the nonempty
+   bits of the buffer ORed with every bin of the writer's walk on that
+   buffer, including the bin written in that same cycle.
+5. A mask read of bin l of a buffer that the writer is walking is issued only
+   when no bin at or below l is left in the walk. The selector starts one
+   cycle after the first write and both move one bin a cycle, so this stall
+   never acts. It is kept as a comparator, and a cover point on it is
+   expected to stay unhit.
+6. The record macro and the sequence number of every link word are chosen by
+   the tag that the read carries. The read side changes buffer at the first
+   pick of the new batch, without a separate current-buffer register.
+   Last-of-batch is the last pick of a working mask whose last-bin bit is
+   set.
+7. A buffer becomes free at the edge at which the record macro reads the
+   primitive that carries last-of-batch, and its slice flags are cleared at
+   that edge. The writer sees it free from the next cycle, so a record macro
+   is never read and written in one cycle, and a first mask write never
+   meets the flag clear.
+
+Partitions swap independently, because each raster engine owns its own bins.
+Until a buffer is free, the words of the next batch wait in the input FIFO,
+and the credits stop the top.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========================================================  ===========
+name           kind                                                      period
+=============  ========================================================  ===========
+``clk``        core clock, input port                                    1.176 ns
+``axi_clk``    ``clk`` divided by two, rising edges aligned, input port  2.352 ns
+shift          both clocks from the tester                               10 ns
+=============  ========================================================  ===========
+
+Only the AXI slave and the configuration registers run on ``axi_clk``. The
+counters and status run on ``clk`` under the core reset and are read over the
+timed path between the two synchronous clocks, with a snapshot of the upper
+half of the 48-bit coverage sum. The configuration crosses as static
+registers that ``batch_control`` samples when a batch receives its first
+stored triangle. A command crosses as a toggle, because one ``axi_clk`` cycle
+spans two core cycles.
+
+The design has two modes. In ``func`` ``scan_en`` is held at 0, and in
+``shift`` it is held at 1 and both clocks run at 100 MHz. Every flip-flop is a
+scan flip-flop without asynchronous reset. The top has four chains of its own
+and each partition four, 36 in all, and a chain that crosses from one clock
+to the other has a lockup latch. Every clock gate passes the clock while
+``scan_en`` is high.
+
+Timing budgets
+--------------
+
+Every valid and data output leaves a flip-flop next to its pin and every data
+input goes to one. A ready input drives the load enable of its output
+register and the pop of the FIFO behind it directly, because a registered
+ready loses or repeats a word. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps, with 5% derates on cells. The SRAM views are typical only
+and carry a 10% derate, so every figure that rests on them is an estimate.
+
+=========================  ===========  ==============  ================================
+path                       outside      inside          note
+=========================  ===========  ==============  ================================
+geometry stream            530 ps       611 ps          ``geom_ready`` from the skid flop
+raster link, top           470 ps       671 ps          about 600 ps left for ``rastN_ready``
+AXI, against ``axi_clk``   1,180 ps     1,137 ps        ready inputs over 1,000 ps
+spine input, partition     700 ps       441 ps          source register, about 450 um
+``credit_return``          800 ps       341 ps          counter decides the issue
+``idle``                   700 ps       441 ps          to the top's status
+``rst_n``, partition       550 ps       591 ps          reset tree inside
+raster link, partition     500 ps       641 ps          470 ps plus port buffer and wire
+=========================  ===========  ==============  ================================
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. The partition's port delays are its share of the top's paths,
+and the top's flat timing of each such path is checked across the boundary.
+
+Spine
+  One cycle from the spine source register to every partition input register,
+  across about 450 um on M4 and M6 along the centre channel, buffered. The
+  700 ps budget at the partition holds the source register's clock-to-output
+  and the buffered wire.
+
+Credit loop
+  ``credit_return`` leaves a flip-flop one cycle after the pop and is used by
+  the top's credit counter in the issue decision of the same cycle. The word
+  issued then reaches the input register in the next cycle. The loop takes
+  three cycles, well within the eight credits, so credits never hold back the
+  stated rate.
+
+Pick loop
+  From the working mask and group flags through one 64-bit find-first, the
+  clear and the four-way select back to the working mask, in one cycle with
+  LVT as the fastest cells. The mask read into the working mask (macro
+  clock-to-output, flag AND, queue select) is the second critical path.
+
+SRAM hold
+  Every macro input needs 50 ps of hold, about five buffers an input on this
+  kit. About 852 inputs a partition give some 4,300 hold buffers, which the
+  cell estimate includes.
+
+Floorplan
+---------
+
+Utilization counts standard cells and macros over the core area, as the
+tools do.
+
+Partition
+~~~~~~~~~
+
+The partition estimate is 24,000 cells of about 0.12 um2, 2,880 um2, hold
+buffers included. The macros take 2 x 1,404.5 um2 (16.72 x 84.0 um) plus
+4 x 280.9 um2 (8.36 x 33.6 um), 3,932 um2. At 52% the core is
+
+  (2,880 + 3,932) / 0.52 = 13,100 um2
+
+and at aspect 1.3 it is about 100 x 131 um. The core is set from the
+synthesized netlist, scan flip-flops included, at RTL freeze.
+
+Every macro has its pins on one edge, on M4, and blocks M1 to M4, so no pin
+edge faces another macro. From west to east the partition holds record 0
+(MY), a logic strip, the two mask columns back to back (R0, then MY), a
+second logic strip and record 1 (R0). Each mask column is two
+fakeregfile_128x64 stacked, 67.2 um high. The macros take 50.2 um of the
+width, which leaves about 50 um for the two logic strips. The pick logic
+straddles the mask columns over M5 and M6. The broadcast, credit, clock,
+reset and scan pins are on the inner edge and the raster pins on the outer
+edge.
+
+Top
+~~~
+
+The top is a 2:1 rectangle. With partition width w and height h, centre
+channel c and edge strips s in all, its height and the north row's length
+must satisfy
+
+  H = 2h + c + s
+
+  4w + 30 + 10 + west strip <= 0.8 (2H)
+
+where 30 um is the three channels between the north partitions and 10 um the
+clearance to the keep-out. With h = 131 um, c = 12 um and two 4 um strips,
+H = 282 um and the width is 564 um. The north row needs 440 um plus the west
+strip, against 451.2 um, so the west strip may be at most 11.2 um wide.
+
+The keep-out is one fifth of the width by three tenths of the height at the
+northeast corner, 112.8 x 84.6 um. It is rounded outward, so its west edge
+lies on the site grid (0.054 um) at or west of 4W/5 and its south edge on the
+row grid (0.27 um) at or south of 7H/10, which gives 112.83 x 84.63 um for
+this estimate. It holds a hard placement blockage
+and routing blockages on M1 to M7. The outline is set from the synthesized
+partition at RTL freeze.
+
+=================================  ===================================================
+item                               placement
+=================================  ===================================================
+north row, partitions 0 to 3       R0, flush with the west strip, inner edge south
+south row, partitions 4 to 7       MX, shifted east, flush with the east strip
+centre channel                     12 um, spine on M4 and M6 with branches to each inner edge
+channels within a row              10 um
+north and south strips             at least 4 um of rows, raster port buffers
+top logic                          southwest corner, under partition 0, behind the west pins
+=================================  ===================================================
+
+Layers
+~~~~~~
+
+============  ====================================================================
+level         layers
+============  ====================================================================
+partition     M1 to M6, signal pins on M5, supply pins on M6
+top           M1 to M7 for signals, M7 vertical and only over partitions, M8 and M9 for power
+keep-out      no cells, no routing on M1 to M7
+============  ====================================================================
+
+Power grid
+----------
+
+The partition has M1 rails and straps on M5 and M6, and brings its supplies
+out on M6. The top reaches them with M7 straps over the partitions and carries
+the mesh on M8 and M9, fed by bumps on M9 every 50 um in both directions for
+each rail. The static drop of 3% per rail is shared out between the levels,
+because their drops add: 1.0% inside a partition and 2.0% at the top. The
+drop is computed with each fakeram_256x128 at 1.5 mW and each
+fakeregfile_128x64 at 1.0 mW, 7 mW of macros a partition, and with the cell
+activity of the workload run.
+
+Verification
+------------
+
+A Python reference model gives, for a triangle stream and register settings,
+each link's exact word sequence, the binning bound and the cycle count of the
+one-partition run. The top testbench is self-checking against its own
+scoreboard and the model's vectors.
+
+Batch swap models
+~~~~~~~~~~~~~~~~~
+
+Two Murphi models checked the batch swap before its RTL was written, for
+ownership of the buffers, data, order and progress. One follows the messages
+between the top and a partition, and one follows the partition pipeline cycle
+by cycle. Their sizes, what they leave out, their run times and state counts
+are recorded with them under the title Batch swap models. They gave the rules
+of the section Batch swap and two counterexamples:
+
+* a close taken when its word enters the input FIFO lets replay pass bins
+  that words still in the FIFO will write (rule 1)
+* a remaining-bins register built from the walk after the current cycle's
+  write misses that bin (rule 4)
+
+Each is a testbench case.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The workload is a sustained frame of mixed triangles spread over the screen,
+presented without gaps. It measures the stated rate and gives the activity
+for the power analysis. A second run sends every primitive to one partition
+and checks the cycle count that the model predicts. The workload prints these
+figures:
+
+==========================  ==============================================================
+FIGURE line                 meaning
+==========================  ==============================================================
+``binning_cycles``          cycles from the first to the last triangle accepted
+``binning_bound_cycles``    the stated rate for the same stream, the sum of max(1, K)
+``replay_idle_cycles``      cycles without a primitive between two nonempty bins on any
+                            link with ready high, within a batch, and across a batch
+                            boundary when the next batch was closed before the last bin
+                            started
+``turnaround_cycles``       the largest count of cycles from a close decision to that
+                            batch's first primitive, over links and closes without
+                            contention
+==========================  ==============================================================
+
+The targets are ``binning_cycles`` no greater than ``binning_bound_cycles``,
+``replay_idle_cycles`` of 0 and ``turnaround_cycles`` of 16 or less.
+Turnaround is measured from the ports, with the close decision in the issue
+cycle of the closing word as the interface document states it.

@@ -1,0 +1,51 @@
+BUILD ?= ../../build/murphi
+THREADS ?= 2
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -O2 -mcx16
+TIME_LIMIT ?= 300
+
+models := swap_messages partition_pipeline partition_pipeline_3bins
+variants := swap_messages_close_at_entry partition_pipeline_walk_after_write
+
+.PHONY: model counterexamples clean
+.SECONDARY:
+
+model: $(models:%=$(BUILD)/%.log)
+
+# each variant reproduces one counterexample, so its run must fail
+counterexamples: $(variants:%=$(BUILD)/%.fail)
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/%.m: %.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/partition_pipeline_3bins.m: partition_pipeline.m | $(BUILD)
+	sed -e 's/^  BINS: 2;/  BINS: 3;/' -e 's/^  BATCHES: 3;/  BATCHES: 2;/' $< > $@
+
+$(BUILD)/swap_messages_close_at_entry.m: swap_messages.m | $(BUILD)
+	sed -e 's/^  CLOSE_AT_ENTRY: false;/  CLOSE_AT_ENTRY: true;/' $< > $@
+
+$(BUILD)/partition_pipeline_walk_after_write.m: partition_pipeline.m | $(BUILD)
+	sed -e 's/^  WALK_AFTER_WRITE: false;/  WALK_AFTER_WRITE: true;/' $< > $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(BUILD)/%.log: $(BUILD)/%
+	timeout $(TIME_LIMIT) $< > $@.tmp 2>&1 || { tail -40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep -A2 'State Space Explored' $@ | tail -1
+
+$(BUILD)/%.fail: $(BUILD)/%
+	! timeout $(TIME_LIMIT) $< > $@.tmp 2>&1
+	grep -A2 'error trace for' $@.tmp | tail -1
+	mv $@.tmp $@
+
+clean:
+	rm -rf $(BUILD)
