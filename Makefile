@@ -1,0 +1,82 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+RTL := $(wildcard rtl/*.sv)
+
+# stamps
+# A stamp holds the hash of a stage's input files and command, and is
+# rewritten only when that hash changes. Stages depend on their stamp, so
+# they rerun on a change of content and never on a change of date alone.
+STAMPS := $(BUILD)/stamps
+# $(call stamp,name,files,words)
+stamp = $(shell mkdir -p $(STAMPS) && { echo '$(3)'; cat $(sort $(2)) /dev/null; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).next && \
+	if cmp -s $(STAMPS)/$(1).next $(STAMPS)/$(1); then rm $(STAMPS)/$(1).next; else mv $(STAMPS)/$(1).next $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
+
+# a list of the kit's views, read when a recipe runs
+kit_list = $(shell sed -n 's/^$(1) := //p' $(KIT_DIR)/kit.mk)
+
+.PHONY: help kit synth-partition synth-top equiv-partition
+
+help:
+	@echo "make kit               ASAP7 views without SLVT, in $(KIT_DIR)"
+	@echo "make synth-partition   synthesis of binner_partition"
+	@echo "make synth-top         synthesis of binner, partitions as black boxes"
+	@echo "make equiv-partition   equivalence of EQUIV_NETLIST with the RTL"
+	@echo "                       (default $(EQUIV_NETLIST))"
+
+# technology set-up
+KIT_STAMP := $(call stamp,kit,flow/kit/make_kit.tcl,$(FLOW_HOME))
+
+kit: $(KIT_DIR)/kit.mk
+
+$(KIT_DIR)/kit.mk: $(KIT_STAMP)
+	tclsh flow/kit/make_kit.tcl $(KIT_DIR)
+
+# synthesis
+SYNTH_INPUTS := $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools.mk $(KIT_STAMP)
+
+synth-partition: $(SYNTH_DIR)/binner_partition/synth.v
+synth-top: $(SYNTH_DIR)/binner/synth.v
+
+$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner_partition,OUT)) | $(KIT_DIR)/kit.mk
+	mkdir -p $(@D)
+	$(call SYNTH_RUN,binner_partition,$(@D))
+	@cat $(@D)/cells.txt
+
+$(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner,OUT,binner_partition)) | $(KIT_DIR)/kit.mk
+	mkdir -p $(@D)
+	$(call SYNTH_RUN,binner,$(@D),binner_partition)
+	@cat $(@D)/cells.txt
+
+# equivalence
+# The job is laid out in a folder of its own, named by its real path, with
+# its inputs one folder below. The netlist is hashed when the recipe runs,
+# since it can come from a stage of the same make run.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/binner_partition/synth.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/binner_partition/stages
+EQUIV_DIR ?= $(SYNTH_DIR)/binner_partition/equiv
+EQUIV_STAMP := $(call stamp,equiv-partition,$(RTL) $(wildcard tools/eqcheck/*) tools/tools.mk $(KIT_STAMP),$(EQUIV_NETLIST))
+
+equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
+	@hash=$$(cat $(EQUIV_NETLIST) $(EQUIV_STAMP) | sha256sum | cut -c1-64); \
+	if [ -f $(EQUIV_DIR)/passed ] && [ "$$(cat $(EQUIV_DIR)/passed)" = "$$hash" ]; then \
+		echo "equivalence of $(EQUIV_NETLIST): unchanged since its last pass"; exit 0; fi; \
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+	$(call EQUIV_REF,binner_partition,$(RTL),$(call kit_list,SLOW_LIBS) $(call kit_list,MACRO_LIBS),$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/ref.log 2>&1 && \
+	$(call EQUIV_PREPARE,binner_partition,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(call kit_list,SLOW_LIBS) $(call kit_list,MACRO_LIBS)) && \
+	start=$$(date +%s) && \
+	if ( $(call EQUIV_RUN,$$(realpath $(EQUIV_DIR))) ); then \
+		echo "equivalence of $(EQUIV_NETLIST): pass in $$(( $$(date +%s) - start )) s"; \
+		echo $$hash > $(EQUIV_DIR)/passed; \
+	else \
+		code=$$?; echo "equivalence of $(EQUIV_NETLIST): exit $$code after $$(( $$(date +%s) - start )) s, see $(EQUIV_DIR)/eqcheck.log"; \
+		exit 1; fi
+
+# layout
+-include flow/partition/partition.mk
+-include flow/top/top.mk

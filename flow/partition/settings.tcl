@@ -1,0 +1,51 @@
+set design binner_partition
+
+# floorplan
+set site_name asap7sc7p5t
+set floorplan_utilization 0.52
+set floorplan_utilization_tolerance 0.01
+set floorplan_aspect 1.3
+set core_margin 1.08
+set macro_halo {2.16 1.08}
+set macro_pin_clearance 10.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# west to east: record 0, mask column of slices 0 and 1, mask column of slices 2 and 3, record 1
+set record_master fakeram_256x128
+set mask_master fakeregfile_128x64
+set macro_sequence {
+  {fakeram_256x128 MY}
+  {fakeregfile_128x64 R0}
+  {fakeregfile_128x64 MY}
+  {fakeram_256x128 R0}
+}
+
+# pins
+set pin_layer M5
+set pin_depth 0.24
+set pin_edge_margin 4.0
+set pin_edges {
+  south {bcast_data* bcast_valid credit_return clk rst_n partition_id* idle scan_en scan_in* scan_out*}
+  north {rast_*}
+}
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 0.072 5.4 0.30}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# scan
+set scan_chains 4
+set scan_band_height 5.4
+set scan_enable_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
