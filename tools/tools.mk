@@ -1,0 +1,30 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 3
+SYNTH_SCRIPT := tools/synth.tcl
+# $(call SYNTH_RUN,level,out_dir,black_boxes)
+SYNTH_RUN = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1
+
+# place and route
+PNR := laypnr
+PNR_THREADS := 3
+PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQUIV := eqcheck
+EQUIV_THREADS := 3
+EQUIV_WALL_S := 1800
+# The partition registers rst_n once before its logic, so three cycles of
+# reset clear every register that has one.
+# $(call EQUIV_PREPARE,level,job_dir,netlist,stages,liberty)
+EQUIV_PREPARE = python3 tools/eqcheck/prepare.py --top $(1) --dir $(2) --netlist $(3) --stages $(4) \
+	--clock clk --reset rst_n=0 --reset-cycles 3 --constant scan_en=0 --remove-port scan_out \
+	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(addprefix --lib ,$(5))
+# $(call EQUIV_REF,level,sources,liberty,out)
+EQUIV_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out --findings $(4:.v=.findings) --threads $(EQUIV_THREADS) -o $(4) $(2)
+# $(call EQUIV_RUN,job_dir)
+EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
