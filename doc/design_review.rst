@@ -79,5 +79,10 @@ counterexamples of the batch swap models.
    * - C2
      - A flush triangle covering bins 0 and 1 of a partition closes the batch. A remaining-bins register built from the walk after the current cycle's write misses bin 1, and bin 0's primitive is marked last of batch.
      - serious
-     - The remaining-bins register takes every bin of the walk, including the one written in that cycle (specification, section Batch swap, rule 4).
+     - The remaining-bins register takes every bin of the walk, including the one written in that cycle (specification, section Batch swap, rule 5).
      - Pipeline model, ``make counterexamples`` reproduces the failure. Bench run ``close_coverage`` (flush triangles covering 1, 8 and 64 bins of a partition), with every primitive and the last-of-batch bit checked by the scoreboard. Flush triangles covering 2 and 3 bins of a partition, as the only triangle of their batch, are not yet in the testbench.
+   * - T1
+     - A triangle with ``new_state`` and a close-after (``flush``, the last slot or the spent budget) closes the open batch and its own batch at one edge, so both buffers are closed. Replay took buffer 0 first whenever it was closed, and when buffer 0 held the newer batch, its words overtook the older batch's on the link.
+     - serious
+     - The partition records which buffer was taken last and replays the other one first when both are closed (specification, section Batch swap, rule 2).
+     - Bench runs ``close_causes`` seed 1 and ``ready_drops`` seed 2, which failed before the fix. The swap models do not yet cover a double close.

@@ -195,7 +195,7 @@ unless a partition has run out of input credits (a partition that waits for a fr
 Turnaround
 ~~~~~~~~~~
 
-A close is without contention when replay of every earlier batch has finished on every link, the links are ready, and the top's pipeline and the partitions' input FIFOs hold nothing older than the closing word. Then the first primitive of the closed batch is valid on each raster link that receives one no more than 16 cycles after the close decision. The design reaches it in 10 cycles. This holds whatever the closing triangle covers, because replay of a closed batch starts behind the partition's walk of the last triangle's bins.
+A close is without contention when replay of every earlier batch has finished on every link, the links are ready, and the top's pipeline and the partitions' input FIFOs hold nothing older than the closing word. Then the first primitive of the closed batch is valid on each raster link that receives one no more than 16 cycles after the close decision. The design reaches it in 10 cycles, or 11 when the closing triangle covers the partition's lowest nonempty bin of the batch. This holds whatever the closing triangle covers, because replay of a closed batch starts behind the partition's walk of the last triangle's bins.
 
 Two-buffer cost
 ~~~~~~~~~~~~~~~
@@ -454,7 +454,7 @@ Each ``binner_partition`` is driven by the top's broadcast spine and drives one 
      - target
      - bit p set when the triangle covers a bin of partition p
 
-A partition takes a word into its input FIFO when ``bcast_valid`` is high and the word carries a close bit or its own target bit; it ignores every other word. The FIFO holds 8 words. The top keeps one credit counter a partition, reset to 8, sends a word only when every partition that takes it has a credit, and returns the credit when ``credit_return`` is seen. The broadcast word is registered at the partition's input, and a word that arrives at the port in cycle t of an uncontended close gives the closed batch's first primitive at ``rast_valid`` by cycle t + 9. Every partition counts the closes it takes to keep the batch sequence, so all eight count alike.
+A partition takes a word into its input FIFO when ``bcast_valid`` is high and the word carries a close bit or its own target bit; it ignores every other word. The FIFO holds 8 words. The top keeps one credit counter a partition, reset to 8, sends a word only when every partition that takes it has a credit, and returns the credit when ``credit_return`` is seen. The broadcast word is registered at the partition's input, and a word that arrives at the port in cycle t of an uncontended close gives the closed batch's first primitive at ``rast_valid`` by cycle t + 10. Every partition counts the closes it takes to keep the batch sequence, so all eight count alike.
 
 Scan
 ----

@@ -70,9 +70,11 @@ Turnaround
 ~~~~~~~~~~
 
 A close without contention reaches the first primitive of the closed batch at
-every raster link in 10 cycles, against the limit of 16. This holds whatever
-the closing triangle covers, because replay starts behind the writer's walk
-of the last triangle. The budget is:
+every raster link in 10 cycles, against the limit of 16. When the closing
+triangle covers the partition's lowest nonempty bin of the batch, the first
+read of that bin waits one cycle behind the triangle's mask write, which
+gives 11. This holds whatever the closing triangle covers, because replay
+starts behind the writer's walk of the last triangle. The budget is:
 
 =============================================  ======
 step                                           cycles
@@ -205,37 +207,46 @@ A close reaches every partition as a bit of a broadcast word:
 A partition takes the word when it carries a close bit or its own target
 bit. Each buffer is free, filling, closed or in replay. The rules below were
 fixed by the batch swap models (see Verification), and the RTL keeps them.
+Rule 2 was found by the testbench, and the models do not yet cover it.
 
 1. A close is taken at the input FIFO head, in order with the words ahead of
-   it, and never when its word enters the FIFO. A close-after is taken in
-   the cycle that pops its word, which is the cycle of the triangle's record
-   write and first mask write. A close-before is taken when its word is at
-   the head and the walk before it has ended, ahead of the triangle.
-2. A close needs no buffer. The close of a batch that holds no triangle of
+   it, and never when its word enters the FIFO. The writer pops a word in
+   the cycle that selects the last bin of the walk before it, registers the
+   word's 64-bit local bin mask, and starts the walk from that register in
+   the next cycle, so the bin decode and the first-bin search are off the
+   pop path. A close-after is taken in the cycle that pops its word. A
+   close-before is taken in the cycle of the previous walk's last select,
+   ahead of the triangle.
+2. When a triangle carries both a close-before and a close-after and a
+   buffer is free, the open batch and the triangle's own batch are closed at
+   the same edge, so both buffers are closed at once. Replay then takes the
+   older batch first, which the partition knows from the buffer that was
+   taken last.
+3. A close needs no buffer. The close of a batch that holds no triangle of
    the partition only advances the partition's batch count. A close-only
    word, and the close-before of a triangle word, are taken even while both
    buffers hold batches. Only a triangle waits at the head for a fill
    buffer, and a flag records that its close-before has been taken, so that
    it is not taken twice.
-3. The fill buffer is taken when the first triangle of a batch reaches the
+4. The fill buffer is taken when the first triangle of a batch reaches the
    head and a buffer is free. The buffer keeps the batch count of that time
    as the sequence number of its batch.
-4. The bin selector starts a closed batch in the cycle after its close, and
+5. The bin selector starts a closed batch in the cycle after its close, and
    the next closed batch in the cycle after it has issued the last read of
    the one before. Its remaining-bins register is loaded with the nonempty
    bits of the buffer ORed with every bin of the writer's walk on that
    buffer, including the bin written in that same cycle.
-5. A mask read of bin l of a buffer that the writer is walking is issued only
+6. A mask read of bin l of a buffer that the writer is walking is issued only
    when no bin at or below l is left in the walk. The selector starts one
    cycle after the first write and both move one bin a cycle, so this stall
    never acts. It is kept as a comparator, and a cover point on it is
    expected to stay unhit.
-6. The record macro and the sequence number of every link word are chosen by
+7. The record macro and the sequence number of every link word are chosen by
    the tag that the read carries. The read side changes buffer at the first
    pick of the new batch, without a separate current-buffer register.
    Last-of-batch is the last pick of a working mask whose last-bin bit is
    set.
-7. A buffer becomes free at the edge at which the record macro reads the
+8. A buffer becomes free at the edge at which the record macro reads the
    primitive that carries last-of-batch, and its slice flags are cleared at
    that edge. The writer sees it free from the next cycle, so a record macro
    is never read and written in one cycle, and a first mask write never
@@ -429,7 +440,7 @@ of the section Batch swap and two counterexamples:
 * a close taken when its word enters the input FIFO lets replay pass bins
   that words still in the FIFO will write (rule 1)
 * a remaining-bins register built from the walk after the current cycle's
-  write misses that bin (rule 4)
+  write misses that bin (rule 5)
 
 Each is a testbench case.
 
