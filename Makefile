@@ -80,3 +80,58 @@ equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
 # layout
 -include flow/partition/partition.mk
 -include flow/top/top.mk
+
+# swap protocol models, outside CI
+.PHONY: model counterexamples
+
+model:
+	$(MAKE) -C model/murphi model
+
+counterexamples:
+	$(MAKE) -C model/murphi counterexamples
+
+# continuous integration
+# Each step runs even when an earlier one failed, and the last line counts
+# them. The sign-off command reads its limits from signoff/, so nothing here
+# needs a checkout beside the project.
+SIGNOFF := signoff
+CI_DIR := $(BUILD)/ci
+CI_CORES := 8
+CI_STEPS := ci-model ci-function-top ci-function-partition ci-place-partition ci-check-partition \
+	ci-equiv-partition ci-early-partition ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	python3 model/binner_model.py --check
+	python3 model/gen_cases.py --verify
+
+ci-function-top:
+	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
+
+ci-function-partition:
+	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/binner_partition-function
+
+ci-place-partition: place-partition
+
+ci-check-partition: check-partition check-partition-rotated
+
+ci-equiv-partition: place-partition
+	$(MAKE) --no-print-directory equiv-partition EQUIV_NETLIST=$(BUILD)/partition/2_place.v EQUIV_DIR=$(BUILD)/partition/equiv
+
+ci-early-partition: place-partition
+	$(SIGNOFF) run signoff/binner_partition.toml --early $(BUILD)/partition/2_place.def -j $(CI_CORES) --out $(CI_DIR)/binner_partition-early
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/synth/binner/synth.v -j $(CI_CORES) --out $(CI_DIR)/binner-early
