@@ -34,3 +34,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are stitched by location after global placement, and the partitions' chains are stitched inside their own layout"
+
+# resets: the core reset is timed like the geometry stream, the AXI reset
+# like the AXI port
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi_rst_n"
+input_ns = [0.0, 1.18]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports carry no data in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# shift mode: the tester keeps the functional budgets on the functional
+# ports and takes 30% of its cycle each way on the scan ports
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "geom_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rast*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.180]
+output_ns = [0.0, 1.180]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
