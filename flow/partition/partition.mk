@@ -6,6 +6,7 @@ PARTITION_SDC := constraints/binner_partition.func.sdc
 PARTITION_THREADS := 4
 PARTITION_VIEWS := $(PARTITION_DIR)/views
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 PARTITION_ENV := PARTITION_SETTINGS=flow/partition/settings.tcl PARTITION_FLOW=flow/partition \
 	FLOW_SCRIPTS=flow/scripts PNR_HOOKS=tools/hooks KIT_TCL=$(KIT_DIR)/kit.tcl \
@@ -26,11 +27,16 @@ partition_stage = mkdir -p $(PARTITION_DIR)/reports $(PARTITION_DIR)/logs $(PART
 		echo "$(2): failed after $$(( $$(date +%s) - start )) s, see $(PARTITION_DIR)/logs/$(2).log"; exit 1; \
 	fi
 
-.PHONY: floorplan-partition place-partition views-partition check-partition check-partition-rotated picture-partition
+.PHONY: floorplan-partition place-partition cts-partition route-partition gds-partition final-partition \
+	views-partition check-partition check-partition-rotated picture-partition
 
 floorplan-partition: $(PARTITION_DIR)/1_floorplan.odb
 place-partition: $(PARTITION_DIR)/2_place.odb $(PARTITION_DIR)/reports/2_place.png
+cts-partition: $(PARTITION_DIR)/3_cts.odb
+route-partition: $(PARTITION_DIR)/final.odb
+gds-partition: $(PARTITION_DIR)/final.gds
 views-partition: $(PARTITION_VIEWS)/binner_partition.lef $(foreach corner,SS TT FF,$(PARTITION_VIEWS)/binner_partition_$(corner).lib)
+final-partition: gds-partition views-partition
 picture-partition: $(PARTITION_DIR)/reports/2_place.png
 
 # floorplan, scan flops, macros, pins, taps and power grid
@@ -51,11 +57,46 @@ $(PARTITION_DIR)/2_place.odb: $(call stamp,partition-place,$(PARTITION_PLACE_INP
 	@$(call partition_stage,flow/partition/place.tcl,2_place)
 	@cat $(PARTITION_DIR)/reports/2_place_summary.txt
 
-# abstract and timing views, one session a corner
+# clock tree, timing and hold repair
+PARTITION_CTS_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/cts.tcl \
+	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
+	flow/scripts/report_corners.tcl tools/hooks/partition_cts.tcl
+
+$(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$(PNR_RUN)) \
+		$(PARTITION_DIR)/2_place.odb
+	@$(call partition_stage,flow/partition/cts.tcl,3_cts)
+	@cat $(PARTITION_DIR)/reports/3_cts_summary.txt
+
+# global route and repair, then detailed route and fill
+# The global route is kept as 4_groute.odb, and the routed design is written
+# before any extraction, as final.odb, final.def and final.v.
+PARTITION_ROUTE_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/route.tcl \
+	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
+	flow/scripts/report_corners.tcl tools/hooks/partition_route.tcl
+
+$(PARTITION_DIR)/final.odb: $(call stamp,partition-route,$(PARTITION_ROUTE_INPUTS),$(PNR_RUN)) \
+		$(PARTITION_DIR)/3_cts.odb
+	@$(call partition_stage,flow/partition/route.tcl,4_route)
+	@cat $(PARTITION_DIR)/reports/4_route_summary.txt
+
+$(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v: $(PARTITION_DIR)/final.odb ;
+
+# GDS: the routed DEF merged with the cells' layouts
+# The SRAM models have no layout, so their cells stay empty in the GDS.
+PARTITION_GDS_STAMP := $(call stamp,partition-gds,flow/partition/gds.py $(KIT_STAMP),$(PYTHON_EXE))
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_GDS_STAMP) $(PARTITION_DIR)/final.def
+	@start=$$(date +%s); \
+	if $(PYTHON_EXE) flow/partition/gds.py --kit $(KIT_DIR)/kit.tcl --def $(PARTITION_DIR)/final.def \
+		--empty 'fakeram_.*' --empty 'fakeregfile_.*' --out $@ > $(PARTITION_DIR)/logs/5_gds.log 2>&1; then \
+		echo "5_gds: $$(( $$(date +%s) - start )) s"; \
+	else tail -25 $(PARTITION_DIR)/logs/5_gds.log; rm -f $@; exit 1; fi
+
+# abstract and timing views from the routed design, one session a corner
 PARTITION_VIEWS_STAMP := $(call stamp,partition-views,$(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) \
 	flow/partition/views.tcl flow/scripts/read_constraints.tcl,$(PNR_RUN))
 
-$(PARTITION_VIEWS)/binner_partition_%.lib: $(PARTITION_VIEWS_STAMP) $(PARTITION_DIR)/2_place.odb
+$(PARTITION_VIEWS)/binner_partition_%.lib: $(PARTITION_VIEWS_STAMP) $(PARTITION_DIR)/final.odb
 	@$(call partition_stage,flow/partition/views.tcl,3_views_$*,CORNER=$*)
 
 $(PARTITION_VIEWS)/binner_partition.lef: $(PARTITION_VIEWS)/binner_partition_SS.lib ;

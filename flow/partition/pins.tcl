@@ -31,8 +31,12 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 set layer [[ord::get_db_tech] findLayer $pin_layer]
-set track_pitch [expr {double([$layer getPitchX]) / $dbu}]
-set track_offset [expr {double([$layer getOffsetX]) / $dbu}]
+# Pins sit on the block's own track grid, whose offset differs from the
+# LEF's, so that they meet the top's tracks.
+set grid [$block findTrackGrid $layer]
+lassign [$grid getGridPatternX 0] origin count step
+set track_pitch [expr {double($step) / $dbu}]
+set track_offset [expr {double($origin) / $dbu}]
 set pin_width [expr {double([$layer getWidth]) / $dbu}]
 
 set placed 0

@@ -49,3 +49,28 @@ set scan_chains 4
 set scan_band_height 5.4
 set scan_enable_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_R
+
+# clock tree
+# Clock wires are estimated on M5, where the tree's upper levels are routed.
+# The kit's default clock wire is nearly three times as resistive.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 40
+set clock_max_slew 70
+
+# timing repair
+# Hold is repaired to 10 ps beyond the limit, for the few picoseconds that
+# flat timing at the top adds to paths inside the partition.
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 40
+
+# routing
+# fill for the rows of both threshold voltages
+set fill_cells {}
+foreach vt {R L} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}

@@ -5,12 +5,26 @@ foreach lef [concat $CELL_LEFS $MACRO_LEFS] {
   read_lef $lef
 }
 
-switch -- $corner {
-  SS { set corner_libs $SLOW_LIBS }
-  TT { set corner_libs $TYPICAL_LIBS }
-  FF { set corner_libs $FAST_LIBS }
-  default { error "unknown corner $corner" }
+proc corner_libs {corner} {
+  switch -- $corner {
+    SS { return $::SLOW_LIBS }
+    TT { return $::TYPICAL_LIBS }
+    FF { return $::FAST_LIBS }
+    default { error "unknown corner $corner" }
+  }
 }
-foreach lib [concat $corner_libs $MACRO_LIBS] {
-  read_liberty $lib
+
+# A stage that repairs hold loads the slow and the fast corner together
+# (corners set), every other session one corner.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [concat [corner_libs $name] $MACRO_LIBS] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [concat [corner_libs $corner] $MACRO_LIBS] {
+    read_liberty $lib
+  }
 }

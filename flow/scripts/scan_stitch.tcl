@@ -125,6 +125,22 @@ while {$given < $scan_chains} {
   incr given
 }
 
+# Tied scan outputs can share one net, and stitching on it would join the
+# ends of several chains, so each scan_out port but the last on such a net
+# gets a net of its own first. The tie stays with the last one and is
+# removed below like any other.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "scan: no port scan_out\[$chain\]"
+  }
+  set shared [$port getNet]
+  if {$shared ne "NULL" && [llength [$shared getBTerms]] > 1} {
+    $port disconnect
+    $port connect [odb::dbNet_create $block "scan_out_${chain}_port"]
+  }
+}
+
 # stitch
 set buffer_master [$db findMaster $scan_buffer]
 set chain 0
