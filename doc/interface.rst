@@ -205,7 +205,7 @@ Each partition stores one batch while it replays the previous one. When a partit
 Raster links
 ------------
 
-Link N carries the primitives of every bin of partition N. A word is transferred in every cycle with ``rastN_valid`` and ``rastN_ready`` high. Once valid, a word is held unchanged until it is taken. While ready is high the link emits one primitive a cycle, with no idle cycle between the nonempty bins of a batch.
+Link N carries the primitives of every bin of partition N. A word is transferred in every cycle with ``rastN_valid`` and ``rastN_ready`` high. Once valid, a word is held unchanged until it is taken. ``rastN_valid`` never waits for ``rastN_ready``, so a raster engine may raise ready only after it sees valid. While ready is high the link emits one primitive a cycle, with no idle cycle between the nonempty bins of a batch.
 
 .. list-table:: Raster word
    :header-rows: 1
@@ -312,7 +312,7 @@ The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_aw
      - 0
      - primitives taken on raster link N (N = 0 to 7)
 
-``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap.
+``STATUS`` follows the core's state with a delay of at most two core cycles. ``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap.
 
 Writes to ``BIN_BUDGET`` use ``s_axi_wstrb``. A write to ``COMMAND`` acts when ``s_axi_wstrb[0]`` and ``s_axi_wdata[0]`` are both 1. A write to a read-only register, and an access to any offset not listed, is answered with SLVERR and has no effect; a read of it returns 0. Every other access is answered with OKAY.
 

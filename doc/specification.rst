@@ -217,8 +217,9 @@ Rule 2 was found by the testbench, and the models do not yet cover it.
    pop path. A close-after is taken in the cycle that pops its word. A
    close-before is taken in the cycle of the previous walk's last select,
    ahead of the triangle.
-2. When a triangle carries both a close-before and a close-after and a
-   buffer is free, the open batch and the triangle's own batch are closed at
+2. When a triangle carries both a close-before and a close-after (``flush``
+   or a spent budget, since a triangle after a close-before takes index 0
+   and never fills the slots) and a buffer is free, the open batch and the triangle's own batch are closed at
    the same edge, so both buffers are closed at once. Replay then takes the
    older batch first, which the partition knows from the buffer that was
    taken last.
@@ -466,6 +467,12 @@ FIGURE line                 meaning
                             batch's first primitive, over links and closes without
                             contention
 ==========================  ==============================================================
+
+A batch counts as closed before the last bin started when its close
+decision lies at least the stated turnaround of 10 cycles before the cycle in
+which the first primitive of the previous batch's last nonempty bin is valid
+on that link. Idle cycles after a later close are the two-buffer cost and are
+not counted.
 
 The targets are ``binning_cycles`` no greater than ``binning_bound_cycles``,
 ``replay_idle_cycles`` of 0 and ``turnaround_cycles`` of 16 or less.
