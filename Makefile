@@ -80,6 +80,7 @@ equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
 # layout
 -include flow/partition/partition.mk
 -include flow/top/top.mk
+include checks/checks.mk
 
 # swap protocol models, outside CI
 .PHONY: model counterexamples
