@@ -28,3 +28,10 @@ EQUIV_PREPARE = python3 tools/eqcheck/prepare.py --top $(1) --dir $(2) --netlist
 EQUIV_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) --remove-port scan_out --findings $(4:.v=.findings) --threads $(EQUIV_THREADS) -o $(4) $(2)
 # $(call EQUIV_RUN,job_dir)
 EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
+
+# simulation in the project's own checks
+CHECK_SIM_THREADS := 3
+# $(call CHECK_GATE_SIM,top,defines,files,plusargs)
+CHECK_GATE_SIM = $(SIM_RUN) --threads $(CHECK_SIM_THREADS) -nospecify --top $(1) $(addprefix -D,$(2)) $(3) $(4)
+# $(call CHECK_RTL_SIM,top,files)
+CHECK_RTL_SIM = $(SIM_RUN) --threads $(CHECK_SIM_THREADS) --top $(1) $(2)
