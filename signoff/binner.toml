@@ -96,3 +96,9 @@ load_ff = 4.0
 name = "*clk"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# bump points under 16 um bumps at a 50 um pitch on M9, VSS offset by half a
+# pitch; written by flow/top/power.tcl from the top's outline (build/top/power_sources.toml)
+[power]
+sources.VDD = [["M9", 18.200, 25.000], ["M9", 29.000, 25.000], ["M9", 18.200, 75.000], ["M9", 29.000, 75.000], ["M9", 18.200, 125.000], ["M9", 29.000, 125.000], ["M9", 18.200, 175.000], ["M9", 29.000, 175.000], ["M9", 18.200, 225.000], ["M9", 29.000, 225.000], ["M9", 18.200, 275.000], ["M9", 29.000, 275.000], ["M9", 72.200, 25.000], ["M9", 83.000, 25.000], ["M9", 72.200, 75.000], ["M9", 83.000, 75.000], ["M9", 72.200, 125.000], ["M9", 83.000, 125.000], ["M9", 72.200, 175.000], ["M9", 83.000, 175.000], ["M9", 72.200, 225.000], ["M9", 83.000, 225.000], ["M9", 72.200, 275.000], ["M9", 83.000, 275.000], ["M9", 126.200, 25.000], ["M9", 126.200, 75.000], ["M9", 126.200, 125.000], ["M9", 126.200, 175.000], ["M9", 126.200, 225.000], ["M9", 126.200, 275.000], ["M9", 169.400, 25.000], ["M9", 180.200, 25.000], ["M9", 169.400, 75.000], ["M9", 180.200, 75.000], ["M9", 169.400, 125.000], ["M9", 180.200, 125.000], ["M9", 169.400, 175.000], ["M9", 180.200, 175.000], ["M9", 169.400, 225.000], ["M9", 180.200, 225.000], ["M9", 169.400, 275.000], ["M9", 180.200, 275.000], ["M9", 223.400, 25.000], ["M9", 223.400, 75.000], ["M9", 223.400, 125.000], ["M9", 223.400, 175.000], ["M9", 223.400, 225.000], ["M9", 223.400, 275.000], ["M9", 277.400, 25.000], ["M9", 277.400, 75.000], ["M9", 277.400, 125.000], ["M9", 277.400, 175.000], ["M9", 277.400, 225.000], ["M9", 277.400, 275.000], ["M9", 320.600, 25.000], ["M9", 331.400, 25.000], ["M9", 320.600, 75.000], ["M9", 331.400, 75.000], ["M9", 320.600, 125.000], ["M9", 331.400, 125.000], ["M9", 320.600, 175.000], ["M9", 331.400, 175.000], ["M9", 320.600, 225.000], ["M9", 331.400, 225.000], ["M9", 320.600, 275.000], ["M9", 331.400, 275.000], ["M9", 374.600, 25.000], ["M9", 374.600, 75.000], ["M9", 374.600, 125.000], ["M9", 374.600, 175.000], ["M9", 374.600, 225.000], ["M9", 374.600, 275.000], ["M9", 417.800, 25.000], ["M9", 428.600, 25.000], ["M9", 417.800, 75.000], ["M9", 428.600, 75.000], ["M9", 417.800, 125.000], ["M9", 428.600, 125.000], ["M9", 417.800, 175.000], ["M9", 428.600, 175.000], ["M9", 417.800, 225.000], ["M9", 428.600, 225.000], ["M9", 417.800, 275.000], ["M9", 428.600, 275.000], ["M9", 471.800, 25.000], ["M9", 482.600, 25.000], ["M9", 471.800, 75.000], ["M9", 482.600, 75.000], ["M9", 471.800, 125.000], ["M9", 482.600, 125.000], ["M9", 471.800, 175.000], ["M9", 482.600, 175.000], ["M9", 471.800, 225.000], ["M9", 482.600, 225.000], ["M9", 471.800, 275.000], ["M9", 482.600, 275.000], ["M9", 525.800, 25.000], ["M9", 525.800, 75.000], ["M9", 525.800, 125.000], ["M9", 525.800, 175.000], ["M9", 525.800, 225.000], ["M9", 525.800, 275.000]]
+sources.VSS = [["M9", 45.200, 50.000], ["M9", 56.000, 50.000], ["M9", 45.200, 100.000], ["M9", 56.000, 100.000], ["M9", 45.200, 150.000], ["M9", 56.000, 150.000], ["M9", 45.200, 200.000], ["M9", 56.000, 200.000], ["M9", 45.200, 250.000], ["M9", 56.000, 250.000], ["M9", 99.200, 50.000], ["M9", 99.200, 100.000], ["M9", 99.200, 150.000], ["M9", 99.200, 200.000], ["M9", 99.200, 250.000], ["M9", 142.400, 50.000], ["M9", 153.200, 50.000], ["M9", 142.400, 100.000], ["M9", 153.200, 100.000], ["M9", 142.400, 150.000], ["M9", 153.200, 150.000], ["M9", 142.400, 200.000], ["M9", 153.200, 200.000], ["M9", 142.400, 250.000], ["M9", 153.200, 250.000], ["M9", 196.400, 50.000], ["M9", 207.200, 50.000], ["M9", 196.400, 100.000], ["M9", 207.200, 100.000], ["M9", 196.400, 150.000], ["M9", 207.200, 150.000], ["M9", 196.400, 200.000], ["M9", 207.200, 200.000], ["M9", 196.400, 250.000], ["M9", 207.200, 250.000], ["M9", 250.400, 50.000], ["M9", 250.400, 100.000], ["M9", 250.400, 150.000], ["M9", 250.400, 200.000], ["M9", 250.400, 250.000], ["M9", 293.600, 50.000], ["M9", 304.400, 50.000], ["M9", 293.600, 100.000], ["M9", 304.400, 100.000], ["M9", 293.600, 150.000], ["M9", 304.400, 150.000], ["M9", 293.600, 200.000], ["M9", 304.400, 200.000], ["M9", 293.600, 250.000], ["M9", 304.400, 250.000], ["M9", 347.600, 50.000], ["M9", 347.600, 100.000], ["M9", 347.600, 150.000], ["M9", 347.600, 200.000], ["M9", 347.600, 250.000], ["M9", 401.600, 50.000], ["M9", 401.600, 100.000], ["M9", 401.600, 150.000], ["M9", 401.600, 200.000], ["M9", 401.600, 250.000], ["M9", 444.800, 50.000], ["M9", 455.600, 50.000], ["M9", 444.800, 100.000], ["M9", 455.600, 100.000], ["M9", 444.800, 150.000], ["M9", 455.600, 150.000], ["M9", 444.800, 200.000], ["M9", 455.600, 200.000], ["M9", 444.800, 250.000], ["M9", 455.600, 250.000], ["M9", 498.800, 50.000], ["M9", 498.800, 100.000], ["M9", 498.800, 150.000], ["M9", 498.800, 200.000], ["M9", 498.800, 250.000], ["M9", 542.000, 50.000], ["M9", 552.800, 50.000], ["M9", 542.000, 100.000], ["M9", 552.800, 100.000], ["M9", 542.000, 150.000], ["M9", 552.800, 150.000], ["M9", 542.000, 200.000], ["M9", 552.800, 200.000], ["M9", 542.000, 250.000], ["M9", 552.800, 250.000]]

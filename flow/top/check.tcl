@@ -224,6 +224,53 @@ foreach bterm [$block getBTerms] {
 result pins [expr {[llength $pin_faults] == 0}] \
     [expr {[llength $pin_faults] ? "[llength $pin_faults] faults, first [join [lrange $pin_faults 0 4] {, }]" : "west [dict get $pin_counts west], north [dict get $pin_counts north] over partitions 0 to 3, south [dict get $pin_counts south] under 4 to 7"}]
 
+# a wire's centre line against a box shrunk by the tolerance
+proc touches {line box} {
+    lassign $line x0 y0 x1 y1
+    lassign $box b0 b1 b2 b3
+    set tolerance $::tolerance
+    return [expr {max($x0, $b0 + $tolerance) <= min($x1, $b2 - $tolerance) && max($y0, $b1 + $tolerance) <= min($y1, $b3 - $tolerance)}]
+}
+
+# routed signal wires
+# Nothing is routed in the keep-out up to its top layer, and M7 carries
+# signals only over the partitions.
+set over_layer_level [[$tech findLayer $partition_only_layer] getRoutingLevel]
+set wire_faults {}
+set net_segments [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set segments [wire_segments $wire]
+    dict set net_segments [$net getName] $segments
+    foreach segment $segments {
+        set layer [lindex $segment 0]
+        set level [$layer getRoutingLevel]
+        set box [lrange $segment 1 end]
+        if {$level <= $keepout_level && [touches $box $keepout]} {
+            lappend wire_faults "[$net getName] on [$layer getName] in the keep-out"
+            break
+        }
+        if {$level == $over_layer_level} {
+            lassign $box x0 y0 x1 y1
+            set covered 0
+            foreach {p partition} [array get partition_box] {
+                lassign $partition p0 q0 p1 q1
+                if {$x0 >= $p0 - $tolerance && $x1 <= $p1 + $tolerance && $y0 >= $q0 - $tolerance && $y1 <= $q1 + $tolerance} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                lappend wire_faults "[$net getName] on [$layer getName] outside the partitions"
+                break
+            }
+        }
+    }
+}
+result routed-wires [expr {[llength $wire_faults] == 0}] \
+    [expr {[llength $wire_faults] ? "[llength $wire_faults] nets, first [join [lrange $wire_faults 0 4] {, }]" : "none in the keep-out, $partition_only_layer only over the partitions"}]
+
 # routing layers, against the limits of the sign-off configuration
 set file [open $::env(CHECK_LIMITS)]
 set limits [read $file]
@@ -241,11 +288,10 @@ foreach setting [list $signal_layers $clock_layers] {
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set level [expr {$supply ? $limit_supply_level : $limit_level}]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $level} {
+    if {[dict exists $net_segments [$net getName]]} {
+        foreach segment [dict get $net_segments [$net getName]] {
+            set layer [lindex $segment 0]
+            if {[$layer getRoutingLevel] > $level} {
                 lappend above "[$net getName] on [$layer getName]"
                 break
             }

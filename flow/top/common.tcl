@@ -44,3 +44,38 @@ proc read_top_liberty {corners} {
         }
     }
 }
+
+# a hook of the router's own, where one is given
+proc run_hook {name} {
+    set hook [file join $::env(HOOKS_DIR) top_$name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# straight pieces of a net's routed wire, as {layer x0 y0 x1 y1} in microns
+proc wire_segments {wire} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set layer [$decoder getLayer]
+            lassign [$decoder getPoint] x y
+            if {[llength $previous] && [lindex $previous 0] eq $layer} {
+                lassign $previous - px py
+                lappend segments [list $layer [to_um [expr {min($x, $px)}]] [to_um [expr {min($y, $py)}]] \
+                    [to_um [expr {max($x, $px)}]] [to_um [expr {max($y, $py)}]]]
+            }
+            set previous [list $layer $x $y]
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && [llength $previous]} {
+            lset previous 0 [$decoder getLayer]
+        }
+    }
+    return $segments
+}

@@ -33,3 +33,50 @@ set scan_chains 4
 set scan_band_height 5.4
 set scan_enable_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew_limit 25
+
+# clock balance, in ps at the slow corner
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_buffer_limit 60
+set clock_balance_tolerance 8
+set partition_clock_lag 45
+set axi_clock_lead 10
+
+# ports
+# scan_en holds one value in each mode, so it switches in none.
+set port_buffer BUFx4f_ASAP7_75t_L
+set buffer_pattern {^(BUF|HB)}
+set unbuffered_ports {scan_en}
+
+# hold repair
+# The platform bars every fractional-drive cell, hold buffers too. These are
+# freed for hold repair alone, because port paths need some 50 to 80 ps of
+# hold delay each at a 500 ps tree, and plain buffers take twice the cells.
+# The margin covers the few ps that flat timing finds inside the partitions.
+set hold_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# routing
+set partition_only_layer M7
+set spine_layers {M4 M6}
+set route_adjustment 0.25
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# drop preview
+# The partition holds two 256x128 at 1.5 mW and four 128x64 at 1.0 mW.
+set typical_supply 0.70
+set ir_input_activity 0.1
+set partition_macro_power_mw 7.0
+set partition_cell_estimate 24000
+set bump_strap_width 1.6

@@ -1,4 +1,4 @@
-# A good floorplan with five faults put in, for the floorplan check to find.
+# A good floorplan with six faults put in, for the floorplan check to find.
 source $::env(KIT_TCL)
 read_lef $TECH_LEF
 foreach lef [concat $CELL_LEFS [list [file join $::env(PARTITION_VIEWS) binner_partition.lef]]] {
@@ -51,5 +51,15 @@ odb::dbBPin_destroy $bpin
 set bpin [odb::dbBPin_create [$block findBTerm "rast1_data\[0\]"]]
 odb::dbBox_create $bpin $layer 0 [expr {100 * $dbu}] 48 [expr {100 * $dbu + 24}]
 $bpin setPlacementStatus PLACED
+
+# a signal wire on M7 over the top's own logic
+set net [[$block findBTerm geom_valid] getNet]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[[ord::get_db] getTech] findLayer M7] ROUTED
+$encoder addPoint [expr {20 * $dbu + 16}] [expr {20 * $dbu}]
+$encoder addPoint [expr {20 * $dbu + 16}] [expr {30 * $dbu}]
+$encoder end
 
 write_def $::env(BAD_DEF)
