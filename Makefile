@@ -136,3 +136,46 @@ ci-early-partition: place-partition
 
 ci-early-top: synth-top
 	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/synth/binner/synth.v -j $(CI_CORES) --out $(CI_DIR)/binner-early
+
+# whole build and sign-off, outside CI
+# Every level is built from its synthesis to GDS, the sign-off command runs
+# on the partition and then on the top, and the project's own checks follow.
+# Each step runs even when one before it failed, so that one run shows all
+# the failures.
+SIGNOFF_CORES := 8
+SIGNOFF_STEPS := final-partition signoff-partition final-top signoff-top checks-final
+
+.PHONY: signoff $(SIGNOFF_STEPS) handoff
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-partition:
+	$(SIGNOFF) run signoff/binner_partition.toml -j $(SIGNOFF_CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES)
+
+checks-final:
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
+
+# hand-off views for chip integration
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: final-partition final-top
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/binner $(HANDOFF_DIR)/binner_partition $(HANDOFF_DIR)/constraints
+	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final.def $(BUILD)/top/final.spef $(HANDOFF_DIR)/binner/
+	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.v $(BUILD)/partition/final.def $(HANDOFF_DIR)/binner_partition/
+	cp $(BUILD)/partition/views/binner_partition.lef $(BUILD)/partition/views/binner_partition_*.lib \
+		$(BUILD)/partition/views/binner_partition_*.spef $(HANDOFF_DIR)/binner_partition/
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF_DIR)"

@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 source $KIT_PLATFORM_DIR/setRC.tcl
 extract_parasitics -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules -for_timing
 
+write_spef $views/${design}_$corner.spef
 report_clock_latency -digits 1 > $::env(REPORTS)/views_latency_$corner.rpt
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
