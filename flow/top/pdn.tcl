@@ -15,8 +15,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_first -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# The mesh carries every partition's current to the bumps. With a strap of
+# each rail every 10.8 um the top dropped 2.8% at the far partitions against
+# its 2.0% share, so each rail has a strap every 5.4 um.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -34,8 +37,9 @@ pdngen
 
 # bumps
 # Each rail has a bump every 50 um in both directions, VSS offset by half a
-# pitch from VDD. Every M9 strap of the rail under a bump's 16 um pad is a
-# source at the pad's centre line.
+# pitch from VDD. A pad touches every M9 strap of its rail that crosses it,
+# along the pad's whole 16 um, so each such strap is a source at the pad's
+# centre line and a third of the pad above and below it.
 set sources [open $results/power_sources.toml w]
 puts $sources "\[power\]"
 foreach {net_name shift} {VDD 0.0 VSS 0.5} {
@@ -51,7 +55,10 @@ foreach {net_name shift} {VDD 0.0 VSS 0.5} {
         for {set bump_y [expr {$bump_pitch * (0.5 + $shift)}]} {$bump_y < $height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
             foreach strap_x [lsort -real -unique $straps] {
                 if {abs($strap_x - $bump_x) <= $bump_pad / 2.0} {
-                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $bump_y]
+                    foreach along {-1 0 1} {
+                        set point_y [expr {$bump_y + $along * $bump_pad / 3.0}]
+                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                    }
                 }
             }
         }

@@ -19,6 +19,9 @@ set edge_pin_layer M5
 # power grid
 set bump_pitch 50.0
 set bump_pad 16.0
+set mesh_width 1.6
+set mesh_spacing 1.1
+set mesh_pitch 5.4
 
 # routing
 set signal_layers M2-M7
@@ -79,4 +82,4 @@ set typical_supply 0.70
 set ir_input_activity 0.1
 set partition_macro_power_mw 7.0
 set partition_cell_estimate 24000
-set bump_strap_width 1.6
+set bump_strap_width $mesh_width
