@@ -119,7 +119,7 @@ ci-model:
 	python3 model/gen_cases.py --verify
 
 ci-function-top:
-	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
+	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
 ci-function-partition:
 	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/binner_partition-function
