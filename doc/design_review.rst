@@ -75,14 +75,14 @@ counterexamples of the batch swap models.
      - A partition waiting for a free buffer holds two triangles of the next batch in its input FIFO, the second in a lower bin and closing the batch. Taking the close as the word enters the FIFO starts replay before the second triangle is written, and its primitive is lost.
      - serious
      - The close is taken at the FIFO head, in order with the words ahead of it (specification, section Batch swap, rule 1).
-     - Message model, ``make counterexamples`` reproduces the failure. Bench case ``swap_wait``, not yet in the testbench: three batches to one partition, the third closed by a triangle in a lower bin than the one before it, by ``flush``, by slots full and by ``COMMAND.FLUSH``.
+     - Message model, ``make counterexamples`` reproduces the failure. Bench case ``swap_wait`` in run ``close_causes``: three batches to one partition, the third closed by a triangle in a lower bin than the one before it while the partition waits for a free buffer, by ``flush``, by slots full, by ``COMMAND.FLUSH`` and by a spent budget.
    * - C2
      - A flush triangle covering bins 0 and 1 of a partition closes the batch. A remaining-bins register built from the walk after the current cycle's write misses bin 1, and bin 0's primitive is marked last of batch.
      - serious
      - The remaining-bins register takes every bin of the walk, including the one written in that cycle (specification, section Batch swap, rule 5).
-     - Pipeline model, ``make counterexamples`` reproduces the failure. Bench run ``close_coverage`` (flush triangles covering 1, 8 and 64 bins of a partition), with every primitive and the last-of-batch bit checked by the scoreboard. Flush triangles covering 2 and 3 bins of a partition, as the only triangle of their batch, are not yet in the testbench.
+     - Pipeline model, ``make counterexamples`` reproduces the failure. Bench run ``close_coverage`` (flush triangles covering 1, 8 and 64 bins of a partition), with every primitive and the last-of-batch bit checked by the scoreboard. Run ``close_coverage`` also closes single-triangle batches over two and three local bins of every partition.
    * - T1
      - A triangle with ``new_state`` and a close-after (``flush``, the last slot or the spent budget) closes the open batch and its own batch at one edge, so both buffers are closed. Replay took buffer 0 first whenever it was closed, and when buffer 0 held the newer batch, its words overtook the older batch's on the link.
      - serious
      - The partition records which buffer was taken last and replays the other one first when both are closed (specification, section Batch swap, rule 2).
-     - Bench runs ``close_causes`` seed 1 and ``ready_drops`` seed 2, which failed before the fix. The swap models do not yet cover a double close.
+     - Bench runs ``close_causes`` seed 1 and ``ready_drops`` seed 2, which failed before the fix, and the case ``double_close`` in ``close_causes``, in both buffer orders. The swap models do not yet cover a double close.
