@@ -47,18 +47,22 @@ foreach {net_name shift} {VDD 0.0 VSS 0.5} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            lappend straps [to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            lappend straps [list [to_um [expr {([$wire xMin] + [$wire xMax]) / 2}]] [to_um [$wire yMin]] [to_um [$wire yMax]]]
         }
     }
+    set straps [lsort -real -index 0 $straps]
     set points {}
     for {set bump_x [expr {$bump_pitch * (0.5 + $shift)}]} {$bump_x < $width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
         for {set bump_y [expr {$bump_pitch * (0.5 + $shift)}]} {$bump_y < $height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
-            foreach strap_x [lsort -real -unique $straps] {
-                if {abs($strap_x - $bump_x) <= $bump_pad / 2.0} {
-                    foreach along {-1 0 1} {
-                        set point_y [expr {$bump_y + $along * $bump_pad / 3.0}]
-                        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
-                    }
+            foreach strap $straps {
+                lassign $strap strap_x strap_low strap_high
+                if {abs($strap_x - $bump_x) > $bump_pad / 2.0} continue
+                foreach along {-1 0 1} {
+                    set point_y [expr {$bump_y + $along * $bump_pad / 3.0}]
+
+                    # a pad that overhangs the die's edge feeds only where it lies over the strap
+                    if {$point_y < $strap_low || $point_y > $strap_high} continue
+                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 }
             }
         }
