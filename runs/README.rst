@@ -89,3 +89,43 @@ column give the paths, the cause and the fix.
      - 0
      - 155,883
      - ``top-route.rst``
+   * - T4
+     - binner, bc33f3b on 388308a's RTL
+     - sign-off, whole, stopped after ir failed (2.84% on VDD) and structure (20 unread inputs)
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0
+     - not reached
+     - 155,883
+     - ``top-signoff.rst``
+   * - T5
+     - binner, 3c784b3
+     - sign-off, whole, stopped after ir could not run (a bump point off every VDD wire); VSS 1.51%
+     - slack check passed
+     - 0
+     - slack check passed
+     - 0
+     - not reached
+     - 155,883
+     - ``top-signoff.rst``
+   * - T6
+     - binner, 861f91e on 388308a's RTL
+     - sign-off, whole: SIGNOFF PASS
+     - +18.9 ps
+     - 0
+     - +6.5 ps fast
+     - 0
+     - 0
+     - 155,883
+     - ``top-signoff.rst``
+   * - C1
+     - both, 3c784b3, clean checkout
+     - make signoff: partition SIGNOFF PASS; top stopped at the checks of T5
+     - as P3
+     - 0
+     - as P3
+     - 0
+     - 0
+     - as P3
+     - ``top-signoff.rst``
