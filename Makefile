@@ -177,5 +177,5 @@ handoff: final-partition final-top
 	cp $(BUILD)/partition/views/binner_partition.lef $(BUILD)/partition/views/binner_partition_*.lib \
 		$(BUILD)/partition/views/binner_partition_*.spef $(HANDOFF_DIR)/binner_partition/
 	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views in $(HANDOFF_DIR)"
