@@ -190,12 +190,14 @@ Each triangle is issued to the partitions by the top in its issue cycle and hold
 
 ``issue(i) = max(g(i) + 5, issue(i-1) + max(1, K(i-1)))``
 
-unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. A close decision is made in the issue cycle of the triangle that closes the batch: the closing triangle for ``flush``, slots and budget, and the ``new_state`` triangle for a close before it. A ``COMMAND.FLUSH`` write accepted at the rising edge that ends core cycle A is decided in cycle A + 2 at the earliest, in the first free issue slot from then on. If a stored triangle is issued in that slot, the close rides on it as a close before it; otherwise the close is issued as a word of its own. A ``FLUSH`` therefore never delays a triangle, and the issue formula above holds with it.
+unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate.
+
+A close after a triangle (``flush``, slots and budget) is decided in the issue cycle of the closing triangle. A close before a ``new_state`` triangle i is decided in cycle ``max(g(i) + 5, issue(i-1) + 1)``, the first cycle in which triangle i is the top's next candidate. When the issue slot is still held in that cycle, the close is sent at once in a word without a triangle, and triangle i follows in its issue cycle as index 0 of a new batch. A ``COMMAND.FLUSH`` write accepted at the rising edge that ends core cycle A is decided in cycle A + 2. If a stored triangle is issued in that cycle, the close rides on it as a close before it. Otherwise the close is sent as a word of its own, during a hold too. A close word waits only for a credit of every partition. A ``FLUSH`` therefore never delays a triangle, and the issue formula above holds with it.
 
 Turnaround
 ~~~~~~~~~~
 
-A close is without contention when replay of every earlier batch has finished on every link, the links are ready, and the top's pipeline and the partitions' input FIFOs hold nothing older than the closing word. Then the first primitive of the closed batch is valid on each raster link that receives one no more than 16 cycles after the close decision. The design reaches it in 10 cycles, or 11 when the closing triangle covers the partition's lowest nonempty bin of the batch. This holds whatever the closing triangle covers, because replay of a closed batch starts behind the partition's walk of the last triangle's bins.
+A close is without contention when replay of every earlier batch has finished on every link, the links are ready, and the top's pipeline and the partitions' input FIFOs hold nothing older than the closing word. Then the first primitive of the closed batch is valid on each raster link that receives one no more than 16 cycles after the close decision. The design reaches it in 10 cycles, or 11 when the closing triangle covers the partition's lowest nonempty bin of the batch. This holds whatever the closing triangle covers, because replay of a closed batch starts behind the partition's walk of the last triangle's bins. It holds as well for a close sent during a hold, while the partitions still walk the triangle before it. Counted from the geometry handshake of a ``new_state`` triangle that meets an empty top pipeline, the first primitive of the batch that it closes follows within 16 cycles.
 
 Two-buffer cost
 ~~~~~~~~~~~~~~~

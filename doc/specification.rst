@@ -210,13 +210,15 @@ fixed by the batch swap models (see Verification), and the RTL keeps them.
 Rule 2 was found by the testbench, and the models do not yet cover it.
 
 1. A close is taken at the input FIFO head, in order with the words ahead of
-   it, and never when its word enters the FIFO. The writer pops a word in
-   the cycle that selects the last bin of the walk before it, registers the
-   word's 64-bit local bin mask, and starts the walk from that register in
-   the next cycle, so the bin decode and the first-bin search are off the
-   pop path. A close-after is taken in the cycle that pops its word. A
-   close-before is taken in the cycle of the previous walk's last select,
-   ahead of the triangle.
+   it, and never when its word enters the FIFO. The writer pops a stored
+   triangle in the cycle that selects the last bin of the walk before it,
+   registers the word's 64-bit local bin mask, and starts the walk from that
+   register in the next cycle, so the bin decode and the first-bin search
+   are off the pop path. A word that stores nothing in the partition (a
+   close-only word, or a triangle for other partitions) is popped as soon as
+   it reaches the head, even during a walk. A close-after is taken in the
+   cycle that pops its word. A close-before of a stored triangle is taken in
+   the cycle of the previous walk's last select, ahead of the triangle.
 2. When a triangle carries both a close-before and a close-after (``flush``
    or a spent budget, since a triangle after a close-before takes index 0
    and never fills the slots) and a buffer is free, the open batch and the triangle's own batch are closed at
@@ -238,10 +240,12 @@ Rule 2 was found by the testbench, and the models do not yet cover it.
    bits of the buffer ORed with every bin of the writer's walk on that
    buffer, including the bin written in that same cycle.
 6. A mask read of bin l of a buffer that the writer is walking is issued only
-   when no bin at or below l is left in the walk. The selector starts one
-   cycle after the first write and both move one bin a cycle, so this stall
-   never acts. It is kept as a comparator, and a cover point on it is
-   expected to stay unhit.
+   when no bin at or below l is left in the walk. When the close came with
+   the last triangle, the selector starts one cycle after the first write and
+   both move one bin a cycle, so this stall does not act. When the close came
+   in a word that stores nothing in the partition, taken during the walk,
+   the stall holds each read of a bin still in the walk, and replay follows
+   the writer one bin behind.
 7. The record macro and the sequence number of every link word are chosen by
    the tag that the read carries. The read side changes buffer at the first
    pick of the new batch, without a separate current-buffer register.
