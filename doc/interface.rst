@@ -202,7 +202,7 @@ A close is without contention when replay of every earlier batch has finished on
 Two-buffer cost
 ~~~~~~~~~~~~~~~
 
-Each partition stores one batch while it replays the previous one. When a partition has not finished replaying batch n by the time batch n + 1 is closed, the words of batch n + 2 for that partition wait in its input FIFO until the last record of batch n has been read, and then for at most 4 more cycles while the buffer is released. Once the FIFO is full, the top stops. This costs binning at most 12 cycles a batch, and happens only when one partition receives nearly every primitive of consecutive batches. Replay itself continues without an idle cycle from batch n + 1 into batch n + 2 wherever batch n + 2 was closed before the last bin of batch n + 1 started.
+A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. This costs binning at most 12 cycles a batch. It happens only where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition keep the stated rate for every D up to 8 with P / D below two thirds. Replay itself continues without an idle cycle from one batch into the next wherever the next batch was closed before the last bin of the one before started.
 
 Raster links
 ------------
@@ -359,12 +359,14 @@ Requests that meet
      - the value before or after that event
    * - a partition writing bin l of a batch while replay of that batch reads it
      - replay reads bin l only after the last write of the batch to it, so every primitive of the bin is replayed
-   * - a closed batch while the other buffer is still replayed
-     - it waits, stored, and replay moves to it after the last pick of the batch before
+   * - a closed batch while an older batch is still replayed
+     - it waits, stored, and replay moves to it after the last read of the batch before
    * - a close word behind triangles in a partition's input FIFO
      - the close is taken when the word reaches the head of the FIFO, in order with the words ahead of it
    * - a close while both buffers of a partition are busy
-     - the close is taken at once, since it needs no buffer; only the next triangle waits for a free buffer
+     - the close is taken at once, since it needs no buffer; only the next triangle waits for room
+   * - a record write of an appended batch and a record read of the same buffer
+     - the read goes first, and the triangle waits at the head for a cycle without a pick from that buffer
 
 Partition port
 --------------

@@ -93,13 +93,16 @@ total                                          10
 Two-buffer cost
 ~~~~~~~~~~~~~~~
 
-A partition has two buffers. When its replay of batch n has not finished by
-the close of batch n + 1, the words of batch n + 2 for it wait in its input
-FIFO until batch n's buffer is released, and the top stops once that FIFO is
-full. This happens only when one partition receives nearly every primitive of
-consecutive batches. The bound on the cost is in the interface document,
-section Two-buffer cost, and the reference model predicts the exact cycle
-count for the testbench.
+A partition has two buffers, and a batch holds its buffer from its first
+write until its last record read, which is at least 7 cycles for a batch of
+one primitive. A partition that closes a batch every few cycles therefore
+appends batches that have arrived whole to the buffer that waits for replay,
+up to four batches a buffer (section Batch swap, rule 4). When neither buffer
+has room, the words of the next batch wait in the input FIFO, and the top
+stops once that FIFO is full. This happens when one partition receives most
+of the primitives of consecutive batches, so that its link is nearly always
+busy. The bound on the cost is in the interface document, section Two-buffer
+cost, and the reference model gives the bounds that the testbench checks.
 
 Resets
 ~~~~~~
@@ -134,7 +137,7 @@ binner_partition   ``bin_writer``       walks the covered local bins, one mask w
 binner_partition   ``slice_flags``      written flag per buffer, bin and slice, nonempty bins
 binner_partition   ``replay``           bin selector, prefetch queue, working mask and pick, record read
 binner_partition   ``link_out``         4-entry output FIFO and raster link register
-binner_partition   ``swap_control``     buffer states, fill buffer, release, batch sequence
+binner_partition   ``swap_control``     open batch, buffer room, closed batch list, release, batch sequence
 =================  ===================  ===========================================
 
 The partition has no parameter that the top overrides. It learns its number
@@ -157,17 +160,23 @@ fakeregfile_128x64      4      slice s, bits 64s to 64s + 63 of every mask   buf
 ======================  =====  ============================================  =================
 
 A record is the 128-bit geometry word as received. A mask holds one bit per
-index of the batch, 256 bits in four slices. The writer uses only the fill
-buffer and replay only the drain buffer, so each record macro sees one side
-at a time, and the mask macros use their write port for binning and their
-read port for replay.
+index, 256 bits in four slices of 64. A buffer holds up to four batches. Each
+batch begins at a slice boundary, its first slice f, and keeps the primitive
+of index i at record address 64 f + i, with its mask bit at the same place.
+The first batch of a buffer begins at slice 0 and can use all four slices.
+The mask macros use their write port for binning and their read port for
+replay. The writer and replay meet on a record macro only while a batch is
+appended to a buffer that replay is reading, and there the writer gives way
+(rule 9 of Batch swap).
 
 The masks are never cleared in the array. A flag per buffer, local bin and
-slice (512 flip-flops) records whether the slice was written in the current
-batch. The first write of a slice writes all 64 bits with only the
+slice (512 flip-flops) records whether the slice was written by the batch
+that holds it. The first write of a slice writes all 64 bits with only the
 primitive's bit set, and later writes use the write mask. Replay ANDs each
-slice with its flag, so stale and power-up contents never reach a link. The
-OR of a bin's four flags is its nonempty bit.
+slice with its flag and with the slices of the batch that it reads, so stale
+and power-up contents and the bits of other batches never reach a link. The
+OR of a bin's flags over a batch's slices is the bin's nonempty bit for that
+batch.
 
 Replay
 ------
@@ -205,9 +214,11 @@ A close reaches every partition as a bit of a broadcast word:
 * close-after on a word without a triangle, only for ``COMMAND.FLUSH``
 
 A partition takes the word when it carries a close bit or its own target
-bit. Each buffer is free, filling, closed or in replay. The rules below were
-fixed by the batch swap models (see Verification), and the RTL keeps them.
-Rule 2 was found by the testbench, and the models do not yet cover it.
+bit. A batch that holds a primitive of the partition is open while it is
+written, then closed, then in replay, and is released after its last record
+read. A buffer is free when it holds no batch. The rules below were fixed by
+the batch swap models (see Verification), and the RTL keeps them. Rule 2 was
+found by the testbench, and the models do not yet cover it.
 
 1. A close is taken at the input FIFO head, in order with the words ahead of
    it, and never when its word enters the FIFO. The writer pops a stored
@@ -221,44 +232,57 @@ Rule 2 was found by the testbench, and the models do not yet cover it.
    the cycle of the previous walk's last select, ahead of the triangle.
 2. When a triangle carries both a close-before and a close-after (``flush``
    or a spent budget, since a triangle after a close-before takes index 0
-   and never fills the slots) and a buffer is free, the open batch and the triangle's own batch are closed at
-   the same edge, so both buffers are closed at once. Replay then takes the
-   older batch first, which the partition knows from the buffer that was
-   taken last.
+   and never fills the slots) and a buffer is free, the open batch and the
+   triangle's own batch are closed at the same edge. Both enter the list of
+   closed batches at that edge, the older one first, and replay takes them
+   in that order.
 3. A close needs no buffer. The close of a batch that holds no triangle of
    the partition only advances the partition's batch count. A close-only
    word, and the close-before of a triangle word, are taken even while both
-   buffers hold batches. Only a triangle waits at the head for a fill
-   buffer, and a flag records that its close-before has been taken, so that
-   it is not taken twice.
-4. The fill buffer is taken when the first triangle of a batch reaches the
-   head and a buffer is free. The buffer keeps the batch count of that time
-   as the sequence number of its batch.
-5. The bin selector starts a closed batch in the cycle after its close, and
-   the next closed batch in the cycle after it has issued the last read of
+   buffers hold batches. Only a triangle waits at the head for room, and a
+   flag records that its close-before has been taken, so that it is not
+   taken twice.
+4. The first triangle of a batch takes a free buffer from slice 0. When no
+   buffer is free, the batch is appended to the buffer that took the latest
+   batch, from the slice after that buffer's last batch, if all of these
+   hold: no batch is open, a close behind the triangle in the input FIFO
+   shows that the whole batch has arrived, every triangle in the FIFO fits
+   below the end of the buffer from that slice, and that buffer holds at
+   most 3 primitives not yet picked or the other buffer holds at least 8.
+   The last condition keeps appends away from a buffer that replay will
+   soon read for many cycles (rule 9). Otherwise the triangle waits at the
+   head. The batch keeps the batch count of that time as its sequence
+   number.
+5. Closed batches are replayed in the order of their closes, each as a batch
+   of its own. The bin selector starts a closed batch in the cycle after its
+   close, and the next one in the cycle after it has issued the last read of
    the one before. Its remaining-bins register is loaded with the nonempty
-   bits of the buffer ORed with every bin of the writer's walk on that
-   buffer, including the bin written in that same cycle.
-6. A mask read of bin l of a buffer that the writer is walking is issued only
+   bits of the batch, ORed with every bin of the writer's walk when the walk
+   belongs to that batch, including the bin written in that same cycle.
+6. A mask read of bin l of a batch that the writer is walking is issued only
    when no bin at or below l is left in the walk. When the close came with
    the last triangle, the selector starts one cycle after the first write and
    both move one bin a cycle, so this stall does not act. When the close came
    in a word that stores nothing in the partition, taken during the walk,
    the stall holds each read of a bin still in the walk, and replay follows
    the writer one bin behind.
-7. The record macro and the sequence number of every link word are chosen by
-   the tag that the read carries. The read side changes buffer at the first
-   pick of the new batch, without a separate current-buffer register.
-   Last-of-batch is the last pick of a working mask whose last-bin bit is
-   set.
-8. A buffer becomes free at the edge at which the record macro reads the
-   primitive that carries last-of-batch, and its slice flags are cleared at
-   that edge. The writer sees it free from the next cycle, so a record macro
-   is never read and written in one cycle, and a first mask write never
-   meets the flag clear.
+7. Every mask read carries its buffer and the slices of its batch. The record
+   macro is chosen by the buffer, and a link word takes the sequence number
+   of the oldest batch not yet released, with the record address less 64
+   times the batch's first slice as its index. Last-of-batch is the last pick
+   of a working mask whose last-bin bit is set.
+8. A batch is released at the edge at which the record macro reads the
+   primitive that carries last-of-batch, and the slice flags of its slices
+   are cleared at that edge. A buffer is free from the next cycle once its
+   last batch is released, so a first mask write never meets the flag clear.
+9. A pick and a stored triangle's pop both reach the record macro in the
+   next cycle. The writer therefore holds a stored triangle back in any cycle
+   that picks from the buffer that the triangle goes to, so a record macro is
+   never read and written in one cycle. This acts only on an appended batch,
+   when replay reaches its buffer before the batch is written.
 
 Partitions swap independently, because each raster engine owns its own bins.
-Until a buffer is free, the words of the next batch wait in the input FIFO,
+Until there is room for the next batch, its words wait in the input FIFO,
 and the credits stop the top.
 
 Clocks, resets and modes
