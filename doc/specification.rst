@@ -218,7 +218,7 @@ bit. A batch that holds a primitive of the partition is open while it is
 written, then closed, then in replay, and is released after its last record
 read. A buffer is free when it holds no batch. The rules below were fixed by
 the batch swap models (see Verification), and the RTL keeps them. Rule 2 was
-found by the testbench, and the models do not yet cover it.
+found by the testbench and later added to the pipeline model.
 
 1. A close is taken at the input FIFO head, in order with the words ahead of
    it, and never when its word enters the FIFO. The writer pops a stored
@@ -260,12 +260,13 @@ found by the testbench, and the models do not yet cover it.
    bits of the batch, ORed with every bin of the writer's walk when the walk
    belongs to that batch, including the bin written in that same cycle.
 6. A mask read of bin l of a batch that the writer is walking is issued only
-   when no bin at or below l is left in the walk. When the close came with
-   the last triangle, the selector starts one cycle after the first write and
-   both move one bin a cycle, so this stall does not act. When the close came
-   in a word that stores nothing in the partition, taken during the walk,
-   the stall holds each read of a bin still in the walk, and replay follows
-   the writer one bin behind.
+   when no bin at or below l is left in the walk. The comparator tests only
+   the bin about to be read, which is enough because both move upward. The
+   stall acts only in the first cycle of a walk whose own triangle closed the
+   batch at its pop, when that triangle covers the batch's lowest nonempty
+   bin, and it costs the extra cycle of the 11-cycle turnaround. After a
+   close taken during a walk, the selector starts behind the writer's first
+   select and follows it one bin behind without a stall.
 7. Every mask read carries its buffer and the slices of its batch. The record
    macro is chosen by the buffer, and a link word takes the sequence number
    of the oldest batch not yet released, with the record address less 64

@@ -6,7 +6,8 @@ CFLAGS ?= -O2 -mcx16
 TIME_LIMIT ?= 300
 
 models := swap_messages partition_pipeline partition_pipeline_3bins
-variants := swap_messages_close_at_entry partition_pipeline_walk_after_write
+variants := swap_messages_close_at_entry partition_pipeline_walk_after_write \
+  partition_pipeline_skip_walk_stall
 
 .PHONY: model counterexamples clean
 .SECONDARY:
@@ -30,6 +31,9 @@ $(BUILD)/swap_messages_close_at_entry.m: swap_messages.m | $(BUILD)
 
 $(BUILD)/partition_pipeline_walk_after_write.m: partition_pipeline.m | $(BUILD)
 	sed -e 's/^  WALK_AFTER_WRITE: false;/  WALK_AFTER_WRITE: true;/' $< > $@
+
+$(BUILD)/partition_pipeline_skip_walk_stall.m: partition_pipeline.m | $(BUILD)
+	sed -e 's/^  SKIP_WALK_STALL: false;/  SKIP_WALK_STALL: true;/' $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<

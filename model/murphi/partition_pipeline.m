@@ -16,6 +16,10 @@ const
   -- cycle's write; kept to reproduce the second counterexample
   WALK_AFTER_WRITE: false;
 
+  -- true issues a mask read without waiting for the writer to pass its bin;
+  -- kept to reproduce the third counterexample
+  SKIP_WALK_STALL: false;
+
 type
   bin_t: 0..BINS-1;
   index_t: 0..DEPTH-1;
@@ -95,6 +99,8 @@ var
   walk_buf: buf_t;
   walk_index: index_t;
   walk_bins: array[bin_t] of boolean;
+  record_write: boolean;
+  record_write_batch: seq_t;
 
   -- buffers
   state: array[buf_t] of buf_state_t;
@@ -154,7 +160,7 @@ end;
 
 function drained(): boolean;
 begin
-  return top_seq = BATCHES & !in_valid & level = 0 & !walking
+  return top_seq = BATCHES & !in_valid & level = 0 & !walking & !record_write
     & !select_valid & queue_level = 0 & !working_valid & !index_valid
     & !record_valid & out_level = 0 & !link_valid & !credit_return
     & forall b: buf_t do state[b] = FREE end;
@@ -198,6 +204,8 @@ begin
   undefine walk_buf;
   undefine walk_index;
   undefine walk_bins;
+  record_write := false;
+  undefine record_write_batch;
 
   for b: buf_t do
     state[b] := FREE;
@@ -361,6 +369,7 @@ var
   passed: boolean;
   more: boolean;
   write_now: boolean;
+  walk_ending: boolean;
   write_buf: buf_t;
   write_bin: bin_t;
   write_index: index_t;
@@ -422,8 +431,9 @@ begin
   load_from_queue := (!working_valid | (pick & last_in_bin))
     & queue_level > 0 & queue[0].has_data;
 
-  -- writer: mask write of this cycle
-  write_now := false;
+  -- writer: bin selected this cycle, and whether it is the last of the walk
+  write_now := walking;
+  walk_ending := true;
   if walking then
     found := false;
     for l: bin_t do
@@ -432,9 +442,9 @@ begin
         found := true;
       end;
     end;
-    write_now := true;
     write_buf := walk_buf;
     write_index := walk_index;
+    walk_ending := !exists l: bin_t do walk_bins[l] & l != write_bin end;
   end;
 
   -- bin selector: start the oldest closed batch or go on with the current one
@@ -479,7 +489,7 @@ begin
       error "closed batch without a bin";
     end;
     if found then
-      -- the writer has passed a bin when its mask write was at an earlier edge
+      -- the writer has passed a bin once it selected it in an earlier cycle
       passed := true;
       if walking & walk_buf = select_buf_now then
         for l: bin_t do
@@ -488,7 +498,20 @@ begin
           end;
         end;
       end;
-      issue := passed & queue_level < QUEUE_DEPTH;
+      cover "a mask read waits for the writer" !passed;
+
+      -- The comparator tests the selected bin alone, which is the same stall
+      -- while every bin of the walk is a candidate. The stall should act
+      -- only in the first cycle of a walk, after a close at its pop.
+      if !WALK_AFTER_WRITE & walking & walk_buf = select_buf_now then
+        if passed = walk_bins[select_bin] then
+          error "walk stall differs from a test of the selected bin";
+        end;
+        if !passed & !record_write then
+          error "walk stall after the first cycle of the walk";
+        end;
+      end;
+      issue := (passed | SKIP_WALK_STALL) & queue_level < QUEUE_DEPTH;
     end;
   end;
 
@@ -501,9 +524,12 @@ begin
     head := in_word;
   end;
 
-  -- top: next word on the spine
+  -- top: next word on the spine, a close-only word during a hold too
   send_word := false;
-  if source != NONE & hold = 0 & top_seq < BATCHES then
+  if hold > 0 then
+    hold := hold - 1;
+  end;
+  if source != NONE & top_seq < BATCHES then
     undefine word;
     if source = COMMAND then
       if top_count > 0 then
@@ -565,8 +591,6 @@ begin
         end;
       end;
     end;
-  elsif hold > 0 then
-    hold := hold - 1;
   end;
 
   -- updates, link first
@@ -698,6 +722,16 @@ begin
     end;
   end;
 
+  -- writer: record write in the cycle after the pop
+  if record_write then
+    if record_read & record_read_buf = walk_buf then
+      error "record write and read of one macro in a cycle";
+    end;
+    record_batch[walk_buf][walk_index] := record_write_batch;
+    record_write := false;
+    undefine record_write_batch;
+  end;
+
   -- writer: mask write with its slice flag, first write clears the slice
   if write_now then
     if read_issued[write_buf][write_bin] then
@@ -724,13 +758,18 @@ begin
     end;
   end;
 
-  -- writer: next word from the FIFO head once the walk is over
+  -- A stored triangle is popped in the last cycle of the walk before it and
+  -- walked from the next cycle. A word that stores nothing here is popped
+  -- even during a walk, so its closes can land in the middle of one.
   credit_return := false;
-  if !write_now & head_valid then
+  if head_valid & (walk_ending | !head.triangle) then
     take_before := head.close_before & !before_taken;
     if head.batch != open_seq + (take_before ? 1 : 0) then
       error "word of another batch at the FIFO head";
     end;
+    cover "a close word taken during the walk of its batch"
+      walking & fill_valid & walk_buf = fill & !head.triangle
+      & (take_before | head.close_after);
     if take_before then
       close_open_batch();
       before_taken := true;
@@ -753,39 +792,12 @@ begin
           state[free_buf] := FILL;
           seq[free_buf] := open_seq;
         end;
-        if record_read & record_read_buf = fill then
-          error "record write and read of one macro in a cycle";
-        end;
-        record_batch[fill][head.index] := head.batch;
-
-        -- first bin now, the rest walked one a cycle
-        found := false;
-        for l: bin_t do
-          if !found & head.bins[l] then
-            write_bin := l;
-            found := true;
-          end;
-        end;
-        if read_issued[fill][write_bin] then
-          error "mask write to a bin that replay has already read";
-        end;
-        if flag[fill][write_bin] then
-          mask[fill][write_bin][head.index] := true;
-        else
-          for i: index_t do
-            mask[fill][write_bin][i] := false;
-          end;
-          mask[fill][write_bin][head.index] := true;
-          flag[fill][write_bin] := true;
-        end;
-        if exists l: bin_t do head.bins[l] & l != write_bin end then
-          walking := true;
-          walk_buf := fill;
-          walk_index := head.index;
-          for l: bin_t do
-            walk_bins[l] := head.bins[l] & l != write_bin;
-          end;
-        end;
+        walking := true;
+        walk_buf := fill;
+        walk_index := head.index;
+        walk_bins := head.bins;
+        record_write := true;
+        record_write_batch := head.batch;
       end;
       if head.close_after then
         close_open_batch();
@@ -811,6 +823,10 @@ begin
     in_valid := false;
     undefine in_word;
   end;
+
+  cover "both buffers closed at one edge"
+    state[0] = CLOSED & state[1] = CLOSED
+    & old_state[0] != CLOSED & old_state[1] != CLOSED;
 
   -- spine into the input register, credit back one cycle after the pop
   if returned then
@@ -838,7 +854,7 @@ end;
 
 ruleset ready: boolean do
   rule "cycle with a flush command"
-    top_seq < BATCHES & top_count > 0 & hold = 0
+    top_seq < BATCHES & top_count > 0
   ==>
   begin
     cycle(COMMAND, 0, false, false, ready);

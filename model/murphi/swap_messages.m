@@ -337,9 +337,12 @@ begin
   end;
 end;
 
+-- A word that stores nothing here is taken at the head even while the writer
+-- walks, and a stored triangle only once the walk is over.
+
 -- writer: close-before is taken at the head, ahead of its triangle
 rule "take close before"
-  !part.walking & part.level > 0
+  part.level > 0 & (!part.walking | !part.fifo[0].triangle)
   & part.fifo[0].close_before & !part.before_taken
 ==>
 begin
@@ -352,7 +355,7 @@ end;
 
 -- writer: triangle and close-after, popped together
 rule "pop word"
-  !part.walking & part.level > 0
+  part.level > 0 & (!part.walking | !part.fifo[0].triangle)
   & (!part.fifo[0].close_before | part.before_taken)
   & (!part.fifo[0].triangle | part.fill_valid
      | exists b: buf_t do part.state[b] = FREE end)
@@ -366,6 +369,8 @@ begin
   if w.batch != part.open_seq then
     error "word of another batch at the head";
   end;
+  cover "a close word taken during a walk"
+    part.walking & !w.triangle & w.close_after;
 
   if w.triangle then
     if !part.fill_valid then
