@@ -183,6 +183,7 @@ class Result:
     issue: list
     binning_bound_cycles: int
     binning_upper_cycles: int
+    candidate: list
 
 
 def raster_word(record, index, bin_number, first, last, last_of_batch, sequence):
@@ -246,6 +247,19 @@ def issue_cycles(triangles, accepted=None):
             earliest = max(earliest, issue[-1] + triangles[n - 1].slot_cycles)
         issue.append(earliest)
     return issue
+
+
+def candidate_cycles(issue, accepted=None):
+    """First cycle in which each triangle is the top's next candidate."""
+    if accepted is None:
+        accepted = list(range(len(issue)))
+    candidate = []
+    for n in range(len(issue)):
+        earliest = accepted[n] - accepted[0] + ISSUE_LATENCY
+        if n:
+            earliest = max(earliest, issue[n - 1] + 1)
+        candidate.append(earliest)
+    return candidate
 
 
 def run(stream, budget=0, binmap=DEFAULT_MAP, accepted=None):
@@ -324,16 +338,28 @@ def run(stream, budget=0, binmap=DEFAULT_MAP, accepted=None):
     # holds for any stream and is tight only where one partition takes all
     bound = sum(t.slot_cycles for t in triangles)
     upper = bound + TWO_BUFFER_COST * max(0, len(batches) - 1)
-    return Result(triangles, batches, batch, links, counters,
-                  issue_cycles(triangles, accepted), bound, upper)
+    issue = issue_cycles(triangles, accepted)
+    return Result(triangles, batches, batch, links, counters, issue, bound,
+                  upper, candidate_cycles(issue, accepted))
 
 
 def close_cycles(result):
-    """Issue cycle of each close decision, None for a command."""
+    """Cycle of each close decision, None for a command.
+
+    A close after a triangle is decided in its issue cycle. A close before a
+    new_state triangle is decided as soon as that triangle is the top's
+    candidate, one cycle after the triangle ahead of it was issued, and is
+    sent at once even while that triangle still holds the issue slot.
+    """
     cycles = []
     for batch in result.batches:
         position = batch.decision_triangle
-        cycles.append(None if position is None else result.issue[position])
+        if position is None:
+            cycles.append(None)
+        elif batch.causes == ("new_state",):
+            cycles.append(result.candidate[position])
+        else:
+            cycles.append(result.issue[position])
     return cycles
 
 
@@ -577,6 +603,17 @@ def check_batches(checker, binmap):
     checker.expect(issue_cycles(result.triangles, [0, 10, 11]) == [5, 15, 19],
                    "issue cycles with a gap")
     checker.expect(result.binning_bound_cycles == 6, "binning bound")
+
+    # a close before a new_state triangle does not wait for the hold
+    stream = [box(0, 0, 3839, 2159), bin_box(0, 0, 0, 0, new_state=True),
+              bin_box(0, 0, 0, 0, new_state=True)]
+    result = run(stream, binmap=binmap)
+    checker.expect(result.issue == [5, 69, 70]
+                   and close_cycles(result) == [6, 70],
+                   f"close decisions {close_cycles(result)} during a hold")
+    result = run(stream, binmap=binmap, accepted=[0, 30, 31])
+    checker.expect(close_cycles(result) == [35, 70],
+                   f"close decisions {close_cycles(result)} after a gap")
 
 
 def check_links(checker, binmap):
