@@ -75,7 +75,7 @@
       "+test=axi_reset +seed=1",
       "+test=registers +seed=1",
       "+test=screen_edges +seed=1",
-      "+test=close_causes +seed=1"
+      "+test=close_causes,close_behind_queue,empty_partition_close,hold_close +seed=1"
     ]
   },
   "macros": [
