@@ -81,6 +81,7 @@ equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 include checks/checks.mk
+include tb/bench.mk
 
 # swap protocol models, outside CI
 .PHONY: model counterexamples
@@ -98,7 +99,7 @@ counterexamples:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
-CI_STEPS := ci-model ci-function-top ci-function-partition ci-place-partition ci-check-partition \
+CI_STEPS := ci-model ci-function-top ci-bench-probes ci-function-partition ci-place-partition ci-check-partition \
 	ci-equiv-partition ci-early-partition ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -120,6 +121,8 @@ ci-model:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
+
+ci-bench-probes: bench-probes
 
 ci-function-partition:
 	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/binner_partition-function

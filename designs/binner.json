@@ -69,7 +69,7 @@
       "+test=ready_drops +seed=1",
       "+test=ready_drops +seed=2",
       "+test=close_coverage +seed=1",
-      "+test=new_state8 +seed=1",
+      "+test=new_state8,short_batches +seed=1",
       "+test=single_bins +seed=1",
       "+test=core_reset +seed=1",
       "+test=axi_reset +seed=1",

@@ -58,13 +58,13 @@
       "+test=ready_drops +seed=1",
       "+test=ready_drops +seed=2",
       "+test=close_coverage +seed=1",
-      "+test=new_state8 +seed=1",
+      "+test=new_state8,short_batches +seed=1",
       "+test=single_bins +seed=1",
       "+test=core_reset +seed=1",
       "+test=axi_reset +seed=1",
       "+test=registers +seed=1",
       "+test=screen_edges +seed=1",
-      "+test=close_causes +seed=1"
+      "+test=close_causes,close_behind_queue,empty_partition_close,hold_close +seed=1"
     ]
   },
   "macros": [
