@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each finding below has its failing case, its severity, the fix now in the
-specification, and the test or run that covers it. The last two rows are the
-counterexamples of the batch swap models.
+specification, and the test or run that covers it. Rows R12 to R15 come
+from a second reading of the plan, after the first sign-off. Rows C1 to C3
+are the counterexamples of the batch swap models, and T1 was found by the
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +73,26 @@ counterexamples of the batch swap models.
      - minor
      - The blockage is rounded outward to the site and row grid.
      - The top floorplan check compares the blockages with one fifth of the width and three tenths of the height.
+   * - R12
+     - Partition 0 has waited for a free buffer and holds one-bin triangles of local bin 0 in its input FIFO when a ``new_state`` word arrives behind them, while the batch before is on its last bin. A close taken as the word enters would start replay of bin 0 before the queued triangles are written, and they would never be sent. A late record write could also meet a replay read on the single-port macro.
+     - serious
+     - Already held: a close is taken at the FIFO head (Batch swap, rule 1), and a record macro is never read and written in one cycle (rule 9). In this stream the top's credit stall drains the FIFO to two words within about ten cycles, so the FIFO does not stay five deep.
+     - Bench run ``close_behind_queue``: batches of 4 to 8 triangles, 27 of 65 close words reach partition 0 behind four or more queued words (seven at most), every primitive checked by the scoreboard. Message model, counterexample C1.
+   * - R13
+     - The triangle that closes a batch covers only partition 0. A partition outside the target mask that ignores the close merges two batches, and one that obeys it but holds a buffer for a batch without a primitive never releases it, so the credits stop the top for good.
+     - serious
+     - Already held: every partition takes every close word, and a batch without a primitive of the partition only advances its batch count and holds no buffer (Batch swap, rule 3).
+     - Bench run ``empty_partition_close``: ten batches closed by flush, full slots and ``new_state`` on triangles of partition 0 alone, then traffic to the others, with every link's sequence numbers, the status register and the counters checked. It fails on a design in which such a close takes a buffer.
+   * - R14
+     - Draws of two one-bin triangles, the second with ``flush`` in partition 0. A batch of one primitive held its buffer for 7 cycles, so partition 0 took a batch every 3.5 cycles where the stream brings one every 2. The top binned 400 triangles in 672 cycles against 400.
+     - serious
+     - A buffer holds up to four batches from slice boundaries. A batch that has arrived whole in the FIFO and fits is appended to the buffer that waits for replay, and the writer gives way to replay on a shared record macro (Batch swap, rules 4 and 9).
+     - Bench run ``short_batches``: draws of D one-bin triangles, D from 2 to 8, whose last P fall in partition 0. Every shape with P/D below two thirds keeps the stated rate (the stream above in 400 cycles), and every shape stays within the two-buffer bound. Before the fix this shape and three others missed the rate. ``make bench-probes`` asserts that no record macro is read and written in one cycle, and that appends and the writer's hold occur.
+   * - R15
+     - A full-screen triangle holds the issue slot for 64 cycles, and a ``new_state`` triangle waits behind it. The close rode on that triangle and reached the links 73 cycles after the top could have decided it, 78 after the triangle's handshake, with replay idle and the links ready.
+     - serious
+     - The top sends a close before a ``new_state`` triangle, and a ``FLUSH``, at once in a word without a triangle while the slot is held, and a partition takes such a word at the head during a walk (Batch swap, rules 1 and 6). The decision cycle is defined in the interface document, section Rate and close decision.
+     - Bench run ``hold_close``: 10 cycles on every link for ``new_state`` during a hold (15 from its handshake), ``FLUSH`` during a hold, and a flush triangle behind a hold. On the design before the fix the run fails with 73, 61 and 59 cycles.
    * - C1
      - A partition waiting for a free buffer holds two triangles of the next batch in its input FIFO, the second in a lower bin and closing the batch. Taking the close as the word enters the FIFO starts replay before the second triangle is written, and its primitive is lost.
      - serious
@@ -81,6 +103,11 @@ counterexamples of the batch swap models.
      - serious
      - The remaining-bins register takes every bin of the walk, including the one written in that cycle (specification, section Batch swap, rule 5).
      - Pipeline model, ``make counterexamples`` reproduces the failure. Bench run ``close_coverage`` (flush triangles covering 1, 8 and 64 bins of a partition), with every primitive and the last-of-batch bit checked by the scoreboard. Run ``close_coverage`` also closes single-triangle batches over two and three local bins of every partition.
+   * - C3
+     - A flush triangle in bin 0 is the only triangle of its batch and closes it as it pops. In the next cycle the selector starts the batch with bin 0 from the walk while the writer selects bin 0. Without the walk stall the read reaches the mask macro at the edge of that bin's write and can return the contents of an earlier batch.
+     - serious
+     - The comparator of Batch swap, rule 6 holds the read for one cycle. This is the extra cycle of the 11-cycle turnaround.
+     - Pipeline model, ``make counterexamples`` reproduces the failure. Bench case ``stale_bin_closes`` in run ``close_coverage``: flush closes on the lowest bin of a batch whose mask holds an earlier batch's bits, which fails without the stall.
    * - T1
      - A triangle with ``new_state`` and a close-after (``flush``, the last slot or the spent budget) closes the open batch and its own batch at one edge, so both buffers are closed. Replay took buffer 0 first whenever it was closed, and when buffer 0 held the newer batch, its words overtook the older batch's on the link.
      - serious
