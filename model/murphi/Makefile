@@ -1,5 +1,5 @@
 BUILD ?= ../../build/murphi
-THREADS ?= 2
+THREADS ?= 4
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
@@ -7,7 +7,7 @@ TIME_LIMIT ?= 300
 
 models := swap_messages partition_pipeline partition_pipeline_3bins
 variants := swap_messages_close_at_entry partition_pipeline_walk_after_write \
-  partition_pipeline_skip_walk_stall
+  partition_pipeline_skip_walk_stall partition_pipeline_skip_record_busy
 
 .PHONY: model counterexamples clean
 .SECONDARY:
@@ -23,8 +23,12 @@ $(BUILD):
 $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@
 
+# two batches never append, so that run drops the cover points of appends
 $(BUILD)/partition_pipeline_3bins.m: partition_pipeline.m | $(BUILD)
-	sed -e 's/^  BINS: 2;/  BINS: 3;/' -e 's/^  BATCHES: 3;/  BATCHES: 2;/' $< > $@
+	sed -e 's/^  BINS: 2;/  BINS: 3;/' -e 's/^  BATCHES: 3;/  BATCHES: 2;/' \
+	  -e '/cover "a batch appended behind another"/d' \
+	  -e '/cover "an appended batch replayed"/d' \
+	  -e '/cover "a triangle waits for a pick from its buffer"/d' $< > $@
 
 $(BUILD)/swap_messages_close_at_entry.m: swap_messages.m | $(BUILD)
 	sed -e 's/^  CLOSE_AT_ENTRY: false;/  CLOSE_AT_ENTRY: true;/' $< > $@
@@ -34,6 +38,9 @@ $(BUILD)/partition_pipeline_walk_after_write.m: partition_pipeline.m | $(BUILD)
 
 $(BUILD)/partition_pipeline_skip_walk_stall.m: partition_pipeline.m | $(BUILD)
 	sed -e 's/^  SKIP_WALK_STALL: false;/  SKIP_WALK_STALL: true;/' $< > $@
+
+$(BUILD)/partition_pipeline_skip_record_busy.m: partition_pipeline.m | $(BUILD)
+	sed -e 's/^  SKIP_RECORD_BUSY: false;/  SKIP_RECORD_BUSY: true;/' $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<

@@ -1,16 +1,22 @@
 -- partition pipeline, one rule firing per clock cycle
 
--- The file holds two local bins and three batches, so that a buffer is
--- filled again. make model also runs three bins and two batches, for walks
--- of three bins behind the start of replay.
+-- The file holds two local bins and three batches, so that a batch is
+-- appended or a buffer filled again. make model also runs three bins and two
+-- batches, for walks of three bins behind the start of replay.
+
+-- Every slice holds one index, so a record address is a slice number and
+-- each mask slice is one bit. That bit is set by the slice's first write
+-- and hidden by its flag otherwise, so only the flags are kept.
 
 const
   BINS: 2;
   DEPTH: 2;
+  SLICES: 2;
   FIFO_DEPTH: 2;
   QUEUE_DEPTH: 3;
   OUT_DEPTH: 2;
   BATCHES: 3;
+  LIST_DEPTH: 2 * SLICES;
 
   -- true builds the remaining-bins register from the walk's bins after this
   -- cycle's write; kept to reproduce the second counterexample
@@ -20,11 +26,18 @@ const
   -- kept to reproduce the third counterexample
   SKIP_WALK_STALL: false;
 
+  -- true pops a stored triangle in a cycle that picks from its buffer; kept
+  -- to reproduce the fourth counterexample
+  SKIP_RECORD_BUSY: false;
+
 type
   bin_t: 0..BINS-1;
   index_t: 0..DEPTH-1;
   count_t: 0..DEPTH;
   buf_t: 0..1;
+  slice_t: 0..SLICES-1;
+  top_t: 0..SLICES;
+  held_t: 0..SLICES;
   seq_t: 0..BATCHES;
   batch_t: 0..BATCHES-1;
   slot_t: 0..FIFO_DEPTH-1;
@@ -33,10 +46,11 @@ type
   qlevel_t: 0..QUEUE_DEPTH;
   oslot_t: 0..OUT_DEPTH-1;
   olevel_t: 0..OUT_DEPTH;
+  list_slot_t: 0..LIST_DEPTH-1;
+  list_level_t: 0..LIST_DEPTH;
   bin_set_t: 0..(1 << BINS) - 1;
   hold_t: 0..BINS;
 
-  buf_state_t: enum { FREE, FILL, CLOSED, READ };
   input_t: enum { NONE, TRIANGLE, COMMAND };
 
   word_t: record
@@ -48,13 +62,23 @@ type
     batch: seq_t;
   end;
 
+  closed_t: record
+    buffer: buf_t;
+    base: slice_t;
+    last: slice_t;
+    seq: batch_t;
+  end;
+
+  -- batch fields of the replay stages are for the checks only
   entry_t: record
     tag: buf_t;
+    base: slice_t;
+    last: slice_t;
     bin: bin_t;
     last_bin: boolean;
     has_data: boolean;
-    flag: boolean;
-    data: array[index_t] of boolean;
+    data: array[slice_t] of boolean;
+    batch: batch_t;
   end;
 
   working_t: record
@@ -62,11 +86,21 @@ type
     bin: bin_t;
     last_bin: boolean;
     first: boolean;
-    bits: array[index_t] of boolean;
+    bits: array[slice_t] of boolean;
+    batch: batch_t;
+  end;
+
+  pick_t: record
+    tag: buf_t;
+    address: slice_t;
+    bin: bin_t;
+    first: boolean;
+    last_in_bin: boolean;
+    last_of_batch: boolean;
+    batch: batch_t;
   end;
 
   primitive_t: record
-    tag: buf_t;
     batch: batch_t;
     bin: bin_t;
     index: index_t;
@@ -91,35 +125,50 @@ var
   level: level_t;
   before_taken: boolean;
 
-  -- writer
+  -- open batch
   open_seq: seq_t;
   fill_valid: boolean;
   fill: buf_t;
+  fill_base: slice_t;
+  fill_last: slice_t;
+  fill_seq: batch_t;
+
+  -- writer
   walking: boolean;
   walk_buf: buf_t;
-  walk_index: index_t;
+  walk_base: slice_t;
+  walk_address: slice_t;
   walk_bins: array[bin_t] of boolean;
   record_write: boolean;
   record_write_batch: seq_t;
 
-  -- buffers
-  state: array[buf_t] of buf_state_t;
-  seq: array[buf_t] of seq_t;
-  mask: array[buf_t] of array[bin_t] of array[index_t] of boolean;
-  flag: array[buf_t] of array[bin_t] of boolean;
-  record_batch: array[buf_t] of array[index_t] of seq_t;
-  read_issued: array[buf_t] of array[bin_t] of boolean;
+  -- buffers, and closed batches in close order from the oldest held
+  held: array[buf_t] of held_t;
+  top: array[buf_t] of top_t;
+  newer: buf_t;
+  list: array[list_slot_t] of closed_t;
+  list_level: list_level_t;
+  selected: list_level_t;
+  flag: array[buf_t] of array[bin_t] of array[slice_t] of boolean;
+  record_batch: array[buf_t] of array[slice_t] of seq_t;
+
+  -- for the checks only
+  owner: array[buf_t] of array[slice_t] of seq_t;
+  read_issued: array[buf_t] of array[bin_t] of array[slice_t] of boolean;
 
   -- replay
   select_valid: boolean;
   select_buf: buf_t;
+  select_base: slice_t;
+  select_last: slice_t;
+  select_batch: batch_t;
   remaining: array[bin_t] of boolean;
   queue: array[qslot_t] of entry_t;
   queue_level: qlevel_t;
   working_valid: boolean;
   working: working_t;
   index_valid: boolean;
-  index_reg: primitive_t;
+  index_reg: pick_t;
   record_valid: boolean;
   record_reg: primitive_t;
   out_fifo: array[oslot_t] of primitive_t;
@@ -158,29 +207,49 @@ begin
   return s1 < s2 | (s1 = s2 & (l1 < l2 | (l1 = l2 & i1 < i2)));
 end;
 
+function in_range(s: slice_t; base: slice_t; last: slice_t): boolean;
+begin
+  return base <= s & s <= last;
+end;
+
 function drained(): boolean;
 begin
   return top_seq = BATCHES & !in_valid & level = 0 & !walking & !record_write
     & !select_valid & queue_level = 0 & !working_valid & !index_valid
     & !record_valid & out_level = 0 & !link_valid & !credit_return
-    & forall b: buf_t do state[b] = FREE end;
+    & list_level = 0 & forall b: buf_t do held[b] = 0 end;
 end;
 
--- Masks and records are never cleared in the arrays. A free buffer holds
--- all ones in every mask and a record of no batch, the worst case of stale
--- or power-up contents, so that the state space holds one free buffer.
-procedure scrub(b: buf_t);
+-- The count thresholds of the append condition are a free choice, offered
+-- only in cycles in which the registered part of the condition holds.
+function append_open(): boolean;
 begin
-  for l: bin_t do
-    flag[b][l] := false;
-    read_issued[b][l] := false;
-    for i: index_t do
-      mask[b][l][i] := true;
+  return !fill_valid & held[0] != 0 & held[1] != 0 & top[newer] < SLICES;
+end;
+
+function batches_in(b: buf_t): list_level_t;
+var
+  n: list_level_t;
+begin
+  n := (fill_valid & fill = b ? 1 : 0);
+  for k: list_slot_t do
+    if k < list_level & list[k].buffer = b then
+      n := n + 1;
     end;
   end;
-  for i: index_t do
-    record_batch[b][i] := BATCHES;
+  return n;
+end;
+
+-- A released slice reads back as no batch, the worst case of stale or
+-- power-up contents, so that a released slice has one state.
+procedure scrub(b: buf_t; s: slice_t);
+begin
+  for l: bin_t do
+    flag[b][l][s] := false;
+    read_issued[b][l][s] := false;
   end;
+  record_batch[b][s] := BATCHES;
+  owner[b][s] := BATCHES;
 end;
 
 procedure reset_all();
@@ -200,21 +269,35 @@ begin
   open_seq := 0;
   fill_valid := false;
   undefine fill;
+  undefine fill_base;
+  undefine fill_last;
+  undefine fill_seq;
+
   walking := false;
   undefine walk_buf;
-  undefine walk_index;
+  undefine walk_base;
+  undefine walk_address;
   undefine walk_bins;
   record_write := false;
   undefine record_write_batch;
 
   for b: buf_t do
-    state[b] := FREE;
-    undefine seq[b];
-    scrub(b);
+    held[b] := 0;
+    top[b] := 0;
+    for s: slice_t do
+      scrub(b, s);
+    end;
   end;
+  newer := 0;
+  undefine list;
+  list_level := 0;
+  selected := 0;
 
   select_valid := false;
   undefine select_buf;
+  undefine select_base;
+  undefine select_last;
+  undefine select_batch;
   undefine remaining;
   undefine queue;
   queue_level := 0;
@@ -241,14 +324,79 @@ begin
   undefine last_sent_bin;
 end;
 
+-- the open batch joins the list of closed batches
 procedure close_open_batch();
+var
+  entry: closed_t;
 begin
   if fill_valid then
-    state[fill] := CLOSED;
+    if list_level = LIST_DEPTH then
+      error "closed batch list overflow";
+    end;
+    entry.buffer := fill;
+    entry.base := fill_base;
+    entry.last := fill_last;
+    entry.seq := fill_seq;
+    list[list_level] := entry;
+    list_level := list_level + 1;
+    top[fill] := fill_last + 1;
     fill_valid := false;
     undefine fill;
+    undefine fill_base;
+    undefine fill_last;
+    undefine fill_seq;
   end;
   open_seq := open_seq + 1;
+end;
+
+-- the oldest held batch leaves the list, and the flags of its slices clear
+procedure release_batch();
+var
+  e: closed_t;
+begin
+  e := list[0];
+  if selected = 0 then
+    error "batch released before the selector started it";
+  end;
+  if select_valid & select_batch = e.seq then
+    error "batch released while reads are still to be issued";
+  end;
+  for k: qslot_t do
+    if k < queue_level & queue[k].batch = e.seq then
+      error "batch released with a read in the queue";
+    end;
+  end;
+  if working_valid & working.batch = e.seq then
+    error "batch released while its working mask is picked";
+  end;
+  if walking & walk_buf = e.buffer & walk_base = e.base then
+    error "batch released while the writer walks it";
+  end;
+  for b: buf_t do
+    for s: slice_t do
+      if owner[b][s] = e.seq & !(b = e.buffer & in_range(s, e.base, e.last)) then
+        error "batch released with a slice outside its range";
+      end;
+    end;
+  end;
+
+  for s: slice_t do
+    if in_range(s, e.base, e.last) then
+      scrub(e.buffer, s);
+    end;
+  end;
+  held[e.buffer] := held[e.buffer] - 1;
+  if held[e.buffer] = 0 then
+    top[e.buffer] := 0;
+  end;
+  for k: list_slot_t do
+    if k < LIST_DEPTH - 1 then
+      list[k] := list[k + 1];
+    end;
+  end;
+  undefine list[LIST_DEPTH - 1];
+  list_level := list_level - 1;
+  selected := selected - 1;
 end;
 
 -- scoreboard at the raster link
@@ -295,9 +443,15 @@ begin
   if w.last_of_batch = more_in_batch then
     error "last of batch wrong";
   end;
-  last_sent_valid := true;
-  last_sent_batch := w.batch;
-  last_sent_bin := w.bin;
+  if w.last_of_batch then
+    last_sent_valid := false;
+    undefine last_sent_batch;
+    undefine last_sent_bin;
+  else
+    last_sent_valid := true;
+    last_sent_batch := w.batch;
+    last_sent_bin := w.bin;
+  end;
 end;
 
 procedure load_working(e: entry_t);
@@ -307,10 +461,9 @@ begin
   working.bin := e.bin;
   working.last_bin := e.last_bin;
   working.first := true;
-  for i: index_t do
-    working.bits[i] := e.data[i] & e.flag;
-  end;
-  if forall i: index_t do !working.bits[i] end then
+  working.bits := e.data;
+  working.batch := e.batch;
+  if forall s: slice_t do !working.bits[s] end then
     error "working mask loaded with an empty bin";
   end;
 end;
@@ -350,18 +503,20 @@ end;
 
 -- One clock cycle. Every decision is taken from the registers before the
 -- edge, then the registers are updated from the link back to the top.
-procedure cycle(source: input_t; own_set: bin_set_t; new_state: boolean; flush: boolean; ready: boolean);
+procedure cycle(source: input_t; own_set: bin_set_t; new_state: boolean; flush: boolean;
+                ready: boolean; append_allowed: boolean);
 var
   -- decisions
   send_link: boolean;
   load_link: boolean;
   pick: boolean;
-  pick_index: index_t;
+  pick_buf: buf_t;
+  pick_address: slice_t;
   found: boolean;
   last_in_bin: boolean;
   load_from_queue: boolean;
   select_load: boolean;
-  select_buf_now: buf_t;
+  active: closed_t;
   candidate: array[bin_t] of boolean;
   have_candidate: boolean;
   select_bin: bin_t;
@@ -372,15 +527,24 @@ var
   walk_ending: boolean;
   write_buf: buf_t;
   write_bin: bin_t;
-  write_index: index_t;
+  write_address: slice_t;
   head_valid: boolean;
   head_bypass: boolean;
   head: word_t;
+  complete: boolean;
+  fits: boolean;
   free_found: boolean;
   free_buf: buf_t;
+  append: boolean;
+  room: boolean;
+  target_buf: buf_t;
+  target_base: top_t;
+  address: 0..SLICES + DEPTH;
+  record_busy: boolean;
   take_word: boolean;
   take_before: boolean;
-  old_walk_bins: array[bin_t] of boolean;
+  closes_now: 0..2;
+  next_pick: pick_t;
   next_primitive: primitive_t;
   entry: entry_t;
   -- top
@@ -394,12 +558,18 @@ var
   word: word_t;
   send_word: boolean;
   returned: boolean;
-  old_state: array[buf_t] of buf_state_t;
+  old_fill_valid: boolean;
+  old_held: array[buf_t] of held_t;
+  old_top: array[buf_t] of top_t;
+  old_newer: buf_t;
   record_read: boolean;
   record_read_buf: buf_t;
 begin
   returned := credit_return;
-  old_state := state;
+  old_fill_valid := fill_valid;
+  old_held := held;
+  old_top := top;
+  old_newer := newer;
   record_read := index_valid;
   if index_valid then
     record_read_buf := index_reg.tag;
@@ -414,16 +584,17 @@ begin
     & out_level + (index_valid ? 1 : 0) + (record_valid ? 1 : 0) < OUT_DEPTH;
   last_in_bin := false;
   if pick then
+    pick_buf := working.tag;
     found := false;
-    for i: index_t do
-      if !found & working.bits[i] then
-        pick_index := i;
+    for s: slice_t do
+      if !found & working.bits[s] then
+        pick_address := s;
         found := true;
       end;
     end;
     last_in_bin := true;
-    for i: index_t do
-      if working.bits[i] & i != pick_index then
+    for s: slice_t do
+      if working.bits[s] & s != pick_address then
         last_in_bin := false;
       end;
     end;
@@ -443,32 +614,29 @@ begin
       end;
     end;
     write_buf := walk_buf;
-    write_index := walk_index;
+    write_address := walk_address;
     walk_ending := !exists l: bin_t do walk_bins[l] & l != write_bin end;
   end;
 
-  -- bin selector: start the oldest closed batch or go on with the current one
+  -- bin selector: start the next closed batch or go on with the current one
   select_load := false;
   have_candidate := false;
   if select_valid then
-    select_buf_now := select_buf;
-    for l: bin_t do
-      candidate[l] := remaining[l];
-    end;
+    active.buffer := select_buf;
+    active.base := select_base;
+    active.last := select_last;
+    active.seq := select_batch;
+    candidate := remaining;
     have_candidate := true;
-  elsif state[0] = CLOSED | state[1] = CLOSED then
-    if state[0] = CLOSED & state[1] = CLOSED then
-      if seq[0] < seq[1] then select_buf_now := 0; else select_buf_now := 1; end;
-    elsif state[0] = CLOSED then
-      select_buf_now := 0;
-    else
-      select_buf_now := 1;
-    end;
+  elsif selected < list_level then
+    active := list[selected];
     select_load := true;
     have_candidate := true;
     for l: bin_t do
-      candidate[l] := flag[select_buf_now][l];
-      if walking & walk_buf = select_buf_now & walk_bins[l] then
+      candidate[l] := exists s: slice_t do
+          in_range(s, active.base, active.last) & flag[active.buffer][l][s]
+        end;
+      if walking & walk_buf = active.buffer & walk_base = active.base & walk_bins[l] then
         if !(WALK_AFTER_WRITE & l = write_bin) then
           candidate[l] := true;
         end;
@@ -491,7 +659,7 @@ begin
     if found then
       -- the writer has passed a bin once it selected it in an earlier cycle
       passed := true;
-      if walking & walk_buf = select_buf_now then
+      if walking & walk_buf = active.buffer & walk_base = active.base then
         for l: bin_t do
           if walk_bins[l] & l <= select_bin then
             passed := false;
@@ -503,7 +671,7 @@ begin
       -- The comparator tests the selected bin alone, which is the same stall
       -- while every bin of the walk is a candidate. The stall should act
       -- only in the first cycle of a walk, after a close at its pop.
-      if !WALK_AFTER_WRITE & walking & walk_buf = select_buf_now then
+      if !WALK_AFTER_WRITE & walking & walk_buf = active.buffer & walk_base = active.base then
         if passed = walk_bins[select_bin] then
           error "walk stall differs from a test of the selected bin";
         end;
@@ -522,6 +690,33 @@ begin
     head := fifo[0];
   elsif in_valid then
     head := in_word;
+  end;
+
+  -- A batch is complete when a close follows the head in the FIFO or the
+  -- input register, and fits when every stored triangle there fits from the
+  -- newer buffer's top.
+  complete := false;
+  fits := true;
+  if head_valid & old_top[old_newer] < SLICES then
+    complete := head.close_after;
+    for k: slot_t do
+      if k < level then
+        if k > 0 & (fifo[k].close_before | fifo[k].close_after) then
+          complete := true;
+        end;
+        if fifo[k].triangle & old_top[old_newer] + fifo[k].index >= SLICES then
+          fits := false;
+        end;
+      end;
+    end;
+    if in_valid then
+      if level > 0 & (in_word.close_before | in_word.close_after) then
+        complete := true;
+      end;
+      if in_word.triangle & old_top[old_newer] + in_word.index >= SLICES then
+        fits := false;
+      end;
+    end;
   end;
 
   -- top: next word on the spine, a close-only word during a hold too
@@ -615,32 +810,28 @@ begin
     out_level := out_level + 1;
   end;
 
-  -- record read of the index register, then release after the batch's last one
+  -- Record read of the index register. The link word takes the sequence
+  -- and first slice of the oldest batch held, and the last read of a batch
+  -- releases it.
   if index_valid then
-    if state[index_reg.tag] != READ then
-      error "record read of a buffer that replay does not own";
+    if list_level = 0 | index_reg.batch != list[0].seq then
+      error "record read of a batch that is not the oldest held";
     end;
+    if owner[index_reg.tag][index_reg.address] != list[0].seq
+       | index_reg.tag != list[0].buffer | index_reg.address < list[0].base then
+      error "record read of a slice that its batch does not hold";
+    end;
+    cover "an appended batch replayed" list[0].base > 0;
     record_valid := true;
-    record_reg := index_reg;
-    record_reg.record_batch := record_batch[index_reg.tag][index_reg.index];
+    record_reg.batch := list[0].seq;
+    record_reg.bin := index_reg.bin;
+    record_reg.index := index_reg.address - list[0].base;
+    record_reg.first := index_reg.first;
+    record_reg.last_in_bin := index_reg.last_in_bin;
+    record_reg.last_of_batch := index_reg.last_of_batch;
+    record_reg.record_batch := record_batch[index_reg.tag][index_reg.address];
     if index_reg.last_of_batch then
-      if select_valid & select_buf = index_reg.tag then
-        error "buffer released while reads are still to be issued";
-      end;
-      for k: qslot_t do
-        if k < queue_level & queue[k].tag = index_reg.tag then
-          error "buffer released with a read in the queue";
-        end;
-      end;
-      if working_valid & working.tag = index_reg.tag then
-        error "buffer released while its working mask is picked";
-      end;
-      if walking & walk_buf = index_reg.tag then
-        error "buffer released while the writer walks it";
-      end;
-      state[index_reg.tag] := FREE;
-      undefine seq[index_reg.tag];
-      scrub(index_reg.tag);
+      release_batch();
     end;
   else
     record_valid := false;
@@ -648,17 +839,16 @@ begin
   end;
 
   if pick then
-    next_primitive.tag := working.tag;
-    next_primitive.batch := seq[working.tag];
-    next_primitive.bin := working.bin;
-    next_primitive.index := pick_index;
-    next_primitive.first := working.first;
-    next_primitive.last_in_bin := last_in_bin;
-    next_primitive.last_of_batch := last_in_bin & working.last_bin;
+    next_pick.tag := working.tag;
+    next_pick.address := pick_address;
+    next_pick.bin := working.bin;
+    next_pick.first := working.first;
+    next_pick.last_in_bin := last_in_bin;
+    next_pick.last_of_batch := last_in_bin & working.last_bin;
+    next_pick.batch := working.batch;
     index_valid := true;
-    index_reg := next_primitive;
-    undefine index_reg.record_batch;
-    working.bits[pick_index] := false;
+    index_reg := next_pick;
+    working.bits[pick_address] := false;
     working.first := false;
     if last_in_bin then
       working_valid := false;
@@ -669,17 +859,21 @@ begin
     undefine index_reg;
   end;
 
-  -- queue: the macro reads the address issued at the previous edge
+  -- queue: the macro reads the address issued at the previous edge, and the
+  -- flags outside the batch's slices read as zero
   for k: qslot_t do
     if k < queue_level & !queue[k].has_data then
-      if write_now & write_buf = queue[k].tag & write_bin = queue[k].bin then
+      if write_now & write_buf = queue[k].tag & write_bin = queue[k].bin
+         & in_range(write_address, queue[k].base, queue[k].last) then
         error "mask read of a bin written at the same edge";
       end;
       queue[k].has_data := true;
-      queue[k].flag := flag[queue[k].tag][queue[k].bin];
-      for i: index_t do
-        queue[k].data[i] := mask[queue[k].tag][queue[k].bin][i];
+      for s: slice_t do
+        queue[k].data[s] := flag[queue[k].tag][queue[k].bin][s]
+          & in_range(s, queue[k].base, queue[k].last);
       end;
+      undefine queue[k].base;
+      undefine queue[k].last;
     end;
   end;
   if load_from_queue then
@@ -688,13 +882,20 @@ begin
   end;
 
   if issue then
-    if read_issued[select_buf_now][select_bin] then
-      error "bin read twice";
+    for s: slice_t do
+      if in_range(s, active.base, active.last) then
+        if read_issued[active.buffer][select_bin][s] then
+          error "bin read twice";
+        end;
+        read_issued[active.buffer][select_bin][s] := true;
+      end;
     end;
-    read_issued[select_buf_now][select_bin] := true;
     undefine entry;
-    entry.tag := select_buf_now;
+    entry.tag := active.buffer;
+    entry.base := active.base;
+    entry.last := active.last;
     entry.bin := select_bin;
+    entry.batch := active.seq;
     more := false;
     for l: bin_t do
       if candidate[l] & l != select_bin then
@@ -709,15 +910,21 @@ begin
   end;
   if have_candidate then
     if select_load then
-      state[select_buf_now] := READ;
+      selected := selected + 1;
     end;
     if exists l: bin_t do candidate[l] end then
       select_valid := true;
-      select_buf := select_buf_now;
+      select_buf := active.buffer;
+      select_base := active.base;
+      select_last := active.last;
+      select_batch := active.seq;
       remaining := candidate;
     else
       select_valid := false;
       undefine select_buf;
+      undefine select_base;
+      undefine select_last;
+      undefine select_batch;
       undefine remaining;
     end;
   end;
@@ -725,35 +932,31 @@ begin
   -- writer: record write in the cycle after the pop
   if record_write then
     if record_read & record_read_buf = walk_buf then
-      error "record write and read of one macro in a cycle";
+      error "record macro read and written in one cycle";
     end;
-    record_batch[walk_buf][walk_index] := record_write_batch;
+    if owner[walk_buf][walk_address] != record_write_batch then
+      error "record write to a slice of another batch";
+    end;
+    record_batch[walk_buf][walk_address] := record_write_batch;
     record_write := false;
     undefine record_write_batch;
   end;
 
-  -- writer: mask write with its slice flag, first write clears the slice
+  -- writer: slice flag with the mask write
   if write_now then
-    if read_issued[write_buf][write_bin] then
+    if read_issued[write_buf][write_bin][write_address] then
       error "mask write to a bin that replay has already read";
     end;
-    if state[write_buf] = FREE then
-      error "mask write to a free buffer";
+    if owner[write_buf][write_address] = BATCHES then
+      error "mask write to a released slice";
     end;
-    if flag[write_buf][write_bin] then
-      mask[write_buf][write_bin][write_index] := true;
-    else
-      for i: index_t do
-        mask[write_buf][write_bin][i] := false;
-      end;
-      mask[write_buf][write_bin][write_index] := true;
-      flag[write_buf][write_bin] := true;
-    end;
+    flag[write_buf][write_bin][write_address] := true;
     walk_bins[write_bin] := false;
     if forall l: bin_t do !walk_bins[l] end then
       walking := false;
       undefine walk_buf;
-      undefine walk_index;
+      undefine walk_base;
+      undefine walk_address;
       undefine walk_bins;
     end;
   end;
@@ -762,44 +965,84 @@ begin
   -- walked from the next cycle. A word that stores nothing here is popped
   -- even during a walk, so its closes can land in the middle of one.
   credit_return := false;
+  closes_now := 0;
   if head_valid & (walk_ending | !head.triangle) then
     take_before := head.close_before & !before_taken;
     if head.batch != open_seq + (take_before ? 1 : 0) then
       error "word of another batch at the FIFO head";
     end;
     cover "a close word taken during the walk of its batch"
-      walking & fill_valid & walk_buf = fill & !head.triangle
+      walking & fill_valid & walk_buf = fill & walk_base = fill_base & !head.triangle
       & (take_before | head.close_after);
     if take_before then
+      closes_now := closes_now + (fill_valid ? 1 : 0);
       close_open_batch();
       before_taken := true;
     end;
 
+    -- A new batch takes a free buffer from slice 0, or is appended to the
+    -- newer buffer. Free, append and top come from the registers.
     free_found := false;
     for b: buf_t do
-      if !free_found & old_state[b] = FREE then
+      if !free_found & old_held[b] = 0 then
         free_buf := b;
         free_found := true;
       end;
     end;
-    take_word := !head.triangle | fill_valid | free_found;
+    append := !free_found & !old_fill_valid & old_held[old_newer] != 0
+      & old_top[old_newer] < SLICES & append_allowed & complete & fits;
+    room := fill_valid | free_found | append;
+    if fill_valid then
+      target_buf := fill;
+      target_base := fill_base;
+    elsif free_found then
+      target_buf := free_buf;
+      target_base := 0;
+    else
+      target_buf := old_newer;
+      target_base := old_top[old_newer];
+    end;
+
+    -- A pick and a pop both reach the record macro in the next cycle, so a
+    -- stored triangle waits while replay picks from its buffer.
+    record_busy := pick & pick_buf = target_buf;
+    cover "a triangle waits for a pick from its buffer" head.triangle & room & record_busy;
+    if head.triangle & room & record_busy & !append & !(fill_valid & fill_base > 0) then
+      error "a triangle waits for a pick outside an appended batch";
+    end;
+    take_word := !head.triangle | (room & (!record_busy | SKIP_RECORD_BUSY));
 
     if take_word then
       if head.triangle then
         if !fill_valid then
+          cover "a batch appended behind another" append;
           fill_valid := true;
-          fill := free_buf;
-          state[free_buf] := FILL;
-          seq[free_buf] := open_seq;
+          fill := target_buf;
+          fill_base := target_base;
+          fill_seq := open_seq;
+          held[target_buf] := held[target_buf] + 1;
+          top[target_buf] := SLICES;
+          newer := target_buf;
         end;
+        address := fill_base + head.index;
+        if address >= SLICES then
+          error "record address beyond the buffer";
+        end;
+        if owner[fill][address] != BATCHES & owner[fill][address] != fill_seq then
+          error "triangle taken into a slice of another batch";
+        end;
+        owner[fill][address] := fill_seq;
+        fill_last := address;
         walking := true;
         walk_buf := fill;
-        walk_index := head.index;
+        walk_base := fill_base;
+        walk_address := address;
         walk_bins := head.bins;
         record_write := true;
         record_write_batch := head.batch;
       end;
       if head.close_after then
+        closes_now := closes_now + (fill_valid ? 1 : 0);
         close_open_batch();
       end;
       before_taken := false;
@@ -812,6 +1055,7 @@ begin
       end;
     end;
   end;
+  cover "two batches closed at one edge" closes_now = 2;
 
   -- input register into the FIFO
   if in_valid then
@@ -823,10 +1067,6 @@ begin
     in_valid := false;
     undefine in_word;
   end;
-
-  cover "both buffers closed at one edge"
-    state[0] = CLOSED & state[1] = CLOSED
-    & old_state[0] != CLOSED & old_state[1] != CLOSED;
 
   -- spine into the input register, credit back one cycle after the pop
   if returned then
@@ -843,28 +1083,33 @@ startstate "reset"
   reset_all();
 end;
 
-ruleset own_set: bin_set_t; new_state: boolean; flush: boolean; ready: boolean do
+-- Choices that cannot change the cycle are fired once: ready without a word
+-- on the link, and new_state on an empty batch.
+ruleset own_set: bin_set_t; new_state: boolean; flush: boolean; ready: boolean;
+        append_allowed: boolean do
   rule "cycle with a triangle"
-    top_seq < BATCHES & hold = 0
+    top_seq < BATCHES & hold = 0 & (!new_state | top_count > 0)
+    & (ready | link_valid) & (!append_allowed | append_open())
   ==>
   begin
-    cycle(TRIANGLE, own_set, new_state, flush, ready);
+    cycle(TRIANGLE, own_set, new_state, flush, ready, append_allowed);
   end;
 end;
 
-ruleset ready: boolean do
+ruleset ready: boolean; append_allowed: boolean do
   rule "cycle with a flush command"
     top_seq < BATCHES & top_count > 0
+    & (ready | link_valid) & (!append_allowed | append_open())
   ==>
   begin
-    cycle(COMMAND, 0, false, false, ready);
+    cycle(COMMAND, 0, false, false, ready, append_allowed);
   end;
 
   rule "cycle without input"
-    true
+    (ready | link_valid) & (!append_allowed | append_open())
   ==>
   begin
-    cycle(NONE, 0, false, false, ready);
+    cycle(NONE, 0, false, false, ready, append_allowed);
   end;
 end;
 
@@ -888,8 +1133,23 @@ end;
 invariant "credits match the input FIFO"
   credit + level + (in_valid ? 1 : 0) + (credit_return ? 1 : 0) = FIFO_DEPTH;
 
-invariant "at most one fill buffer"
-  !(state[0] = FILL & state[1] = FILL);
+invariant "held counts match the open and closed batches"
+  forall b: buf_t do held[b] = batches_in(b) end;
+
+invariant "closed batches in sequence order"
+  forall k: list_slot_t do
+    k + 1 >= list_level | list[k].seq < list[k + 1].seq
+  end;
+
+invariant "batches of a buffer do not overlap"
+  forall j: list_slot_t do
+    forall k: list_slot_t do
+      j >= k | k >= list_level | list[j].buffer != list[k].buffer
+      | list[j].last < list[k].base
+    end
+    & (j >= list_level | !fill_valid | list[j].buffer != fill
+       | list[j].last < fill_base)
+  end;
 
 invariant "batches stay within the run"
   open_seq <= top_seq;
