@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each finding below has its failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R12 to R15 come
-from a second reading of the plan, after the first sign-off. Rows C1 to C3
+from a second reading of the plan, after the first sign-off. Rows C1 to C4
 are the counterexamples of the batch swap models, and T1 was found by the
 testbench.
 
@@ -108,6 +108,11 @@ testbench.
      - serious
      - The comparator of Batch swap, rule 6 holds the read for one cycle. This is the extra cycle of the 11-cycle turnaround.
      - Pipeline model, ``make counterexamples`` reproduces the failure. Bench case ``stale_bin_closes`` in run ``close_coverage``: flush closes on the lowest bin of a batch whose mask holds an earlier batch's bits, which fails without the stall.
+   * - C4
+     - Batches 0 and 1 close at one edge in buffers 0 and 1, and a short batch arrives whole while replay picks batch 1 from buffer 1 and buffer 0 is released but not yet seen free. The short batch is appended to buffer 1, and its record write meets batch 1's record read on the single-port macro.
+     - serious
+     - The writer holds a stored triangle back in any cycle that picks from its buffer (Batch swap, rule 9).
+     - Pipeline model, ``make counterexamples`` reproduces the failure. ``make bench-probes`` asserts in every partition that no record macro is read and written in one cycle, and covers the hold (245 times over the sign-off list); the assertion fails with the hold removed.
    * - T1
      - A triangle with ``new_state`` and a close-after (``flush``, the last slot or the spent budget) closes the open batch and its own batch at one edge, so both buffers are closed. Replay took buffer 0 first whenever it was closed, and when buffer 0 held the newer batch, its words overtook the older batch's on the link.
      - serious

@@ -463,16 +463,22 @@ Batch swap models
 Two Murphi models checked the batch swap before its RTL was written, for
 ownership of the buffers, data, order and progress. One follows the messages
 between the top and a partition, and one follows the partition pipeline cycle
-by cycle. Their sizes, what they leave out, their run times and state counts
-are recorded with them under the title Batch swap models. They gave the rules
-of the section Batch swap and two counterexamples:
+by cycle. The appended batches of rules 4 and 9 were added to both models
+while their RTL was written. Their sizes, what they leave out, their run
+times and state counts are recorded with them under the title Batch swap
+models. They gave the rules of the section Batch swap and four
+counterexamples:
 
 * a close taken when its word enters the input FIFO lets replay pass bins
   that words still in the FIFO will write (rule 1)
 * a remaining-bins register built from the walk after the current cycle's
   write misses that bin (rule 5)
+* a read of the bin that the writer selects in the same cycle meets that
+  bin's write and can return an earlier batch's mask (rule 6)
+* a triangle appended to a buffer in the cycle that picks from it meets the
+  pick's record read on the single-port macro (rule 9)
 
-Each is a testbench case.
+Each is a testbench case or a testbench assertion.
 
 Testbench runs
 ~~~~~~~~~~~~~~
