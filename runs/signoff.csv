@@ -4,31 +4,31 @@ binner,bench_binning_cycles,2295
 binner,bench_replay_idle_cycles,0
 binner,bench_turnaround_cycles,10
 binner,binning_excess_cycles,-3
-binner,cell_area_um2,1821.19
-binner,core_area_um2,155883
-binner,die_area_um2,155883
+binner,cell_area_um2,1853.6
+binner,core_area_um2,160744
+binner,die_area_um2,160744
 binner,excepted_endpoints,0
 binner,exceptions,2
-binner,hold_slack_ns,0.006523
+binner,hold_slack_ns,0.00764
 binner,period_ns,1.176
-binner,power_mw,278.185
-binner,setup_slack_ns,0.018941
-binner,synth_cells,7641
+binner,power_mw,280.675
+binner,setup_slack_ns,0.043275
+binner,synth_cells,7710
 binner,timed_endpoints,13246
-binner,wire_length_um,175874
+binner,wire_length_um,173530
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
 binner_partition,bench_turnaround_cycles,10
-binner_partition,cell_area_um2,3121.26
-binner_partition,core_area_um2,12471.7
-binner_partition,die_area_um2,12962.8
+binner_partition,cell_area_um2,3397.4
+binner_partition,core_area_um2,12926
+binner_partition,die_area_um2,13426
 binner_partition,excepted_endpoints,0
 binner_partition,exceptions,2
-binner_partition,hold_slack_ns,0.016928
+binner_partition,hold_slack_ns,0.016753
 binner_partition,period_ns,1.176
-binner_partition,power_mw,34.0159
-binner_partition,setup_slack_ns,0.118558
-binner_partition,synth_cells,14496
-binner_partition,timed_endpoints,19340
-binner_partition,wire_length_um,145963
+binner_partition,power_mw,34.323
+binner_partition,setup_slack_ns,0.10487
+binner_partition,synth_cells,16354
+binner_partition,timed_endpoints,20104
+binner_partition,wire_length_um,1.6008e+05
