@@ -43,13 +43,13 @@ Outline and edges
    * - Item
      - Value
    * - die
-     - 558.360 x 279.180 um (2:1), origin at the southwest corner
+     - 567.000 x 283.500 um (2:1), origin at the southwest corner
    * - partitions
-     - 100.440 x 129.060 um each; 0 to 3 in the north row in R0, 4 to 7 in the south row mirrored (MX)
+     - 101.898 x 131.760 um each; 0 to 3 in the north row in R0, 4 to 7 in the south row mirrored (MX)
    * - channels
-     - 10.152 um between partitions in a row, 11.880 um centre channel
+     - 10.422 um between partitions in a row, 11.880 um centre channel
    * - keep-out
-     - (446.688, 195.210) to (558.360, 279.180) um, for the die's process monitor and thermal diode
+     - (453.600, 198.450) to (567.000, 283.500) um, for the die's process monitor and thermal diode
    * - west edge
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, the geometry stream, the AXI port and the scan port, 313 pins at a 0.432 um pitch
    * - north edge
@@ -69,8 +69,9 @@ Power
 
 The block has one supply, VDD, and ground, VSS, both on the M9 mesh. The
 static drop was analysed with the mesh fed at bumps of 16 um on a 50 um pitch
-for each rail, with VSS offset by half a pitch: 102 VDD and 85 VSS feed
-points. The chip's bump plan must feed the mesh at least that densely for the
+for each rail, with VSS offset by half a pitch: 66 VDD and 55 VSS bumps,
+which feed the M9 straps under them at 594 and 495 points. The chip's bump
+plan must feed the mesh at least that densely for the
 block's share of the drop (2.0% at the top, 1.0% inside a partition) to hold.
 Each ``fakeram_256x128`` is counted at 1.5 mW and each ``fakeregfile_128x64``
 at 1.0 mW.
@@ -83,21 +84,21 @@ of the same source, with its rising edges aligned to ``clk``'s at the block's
 pins, because every path between the two is timed as synchronous. In shift
 mode both pins are driven by the tester at 100 MHz in phase.
 
-.. list-table:: Clock insertion, routed layout
+.. list-table:: Clock insertion
    :header-rows: 1
 
    * - Clock
-     - Slow corner
-     - Fast corner
+     - Slow corner, routed
+     - Fast corner, after the tree
    * - ``clk`` at the top's registers
-     - 495 to 516 ps
-     - 297 to 327 ps
+     - 499 to 509 ps
+     - 308 to 318 ps
    * - ``clk`` at the partitions' registers (top tree and the partitions' own)
-     - mean 555 ps
-     - mean 326 ps
+     - 547 to 561 ps, mean 554 ps
+     - 319 to 330 ps, mean 324 ps
    * - ``axi_clk``
-     - 500 ps
-     - 285 ps
+     - 508 ps
+     - 287 ps
 
 ``rst_n`` and ``axi_rst_n`` are active low and synchronous to their clocks.
 Each may be asserted alone. The block's logic leaves reset up to three clock

@@ -129,3 +129,43 @@ column give the paths, the cause and the fix.
      - 0
      - as P3
      - ``top-signoff.rst``
+   * - P4
+     - binner_partition, 0830017 (appended batches)
+     - routed and extracted (flow)
+     - 0 (worst +48.4 ps)
+     - 0
+     - +12.5 ps fast
+     - 0
+     - 0
+     - 13,426
+     - ``review-cases.rst``
+   * - P5
+     - binner_partition, 0410452
+     - sign-off, whole: SIGNOFF PASS
+     - +104.9 ps
+     - 0
+     - +16.8 ps fast
+     - 0
+     - 0
+     - 13,426
+     - ``review-cases.rst``
+   * - T7
+     - binner, 0830017 (close words during a hold)
+     - routed and extracted (flow)
+     - 0 (worst +42.8 ps)
+     - 0
+     - +8.1 ps fast
+     - 0
+     - 0
+     - 160,744
+     - ``review-cases.rst``
+   * - T8
+     - binner, 0410452
+     - sign-off, the checks that give the recorded figures (no DRC, LVS or mutants)
+     - +43.3 ps
+     - 0
+     - +7.6 ps fast
+     - 0
+     - not run
+     - 160,744
+     - ``review-cases.rst``

@@ -1,16 +1,19 @@
 RTL freeze and outlines
 =======================
 
-The RTL is frozen at commit 388308a, the last change that a report called
-for (the double-close fault found by the testbench and the pop path found by
-the partition's placement). The testbench and the layout have moved since,
-the RTL has not.
+The RTL was first frozen at commit 388308a, the last change that a report
+called for (the double-close fault found by the testbench and the pop path
+found by the partition's placement). It was opened again for two cases of
+the second review of the plan, the close behind an issue hold (commit
+699bd75) and the short batches (commit 0830017), and is frozen at 0830017.
+The outlines below follow from that RTL and replace those of 388308a, which
+are kept in the table at the end.
 
 Partition outline
 -----------------
 
 The partition's core is sized from its synthesized netlist of commit
-388308a, scan flip-flops included, at 52% utilization counting standard cells
+0830017, scan flip-flops included, at 52% utilization counting standard cells
 and macros over the core, with the aspect held at 1.3 or less.
 
 .. list-table::
@@ -19,15 +22,15 @@ and macros over the core, with the aspect held at 1.3 or less.
    * - Item
      - Value
    * - synthesized standard cells
-     - 14,496 (4,317 flip-flops, 17 clock gates)
+     - 16,354 (4,508 flip-flops, 17 clock gates)
    * - macro area
      - 3,932.5 um2 (two 256x128, four 128x64)
    * - core
-     - 98.172 x 127.440 um
+     - 99.738 x 129.600 um
    * - die
-     - 100.440 x 129.060 um, 12,962.8 um2, aspect 1.285
+     - 101.898 x 131.760 um, 13,426.1 um2, aspect 1.293
    * - utilization at the floorplan
-     - 52.40% with taps
+     - 52.00%
 
 Top outline
 -----------
@@ -42,18 +45,40 @@ west strip no more than 0.8 W so that it ends 10 um short of the keep-out.
    * - Item
      - Value
    * - partition w x h
-     - 100.440 x 129.060 um
+     - 101.898 x 131.760 um
    * - centre channel c
      - 11.880 um
    * - edge strips s
-     - 4.320 um south, 4.860 um north (the north strip keeps the height of the partition view the floorplan was first made with, 129.6 um)
+     - 4.050 um north and south
    * - H = 2h + c + s
-     - 279.180 um
+     - 283.500 um
    * - W = 2H
-     - 558.360 um
-   * - north row: west strip 4.320 + 4 x 100.440 + 3 x 10.152 + 10.152
-     - 446.688 um, equal to 0.8 W
+     - 567.000 um
+   * - north row: west strip 4.320 + 4 x 101.898 + 3 x 10.422 + 10.422
+     - 453.600 um, equal to 0.8 W
    * - die area
-     - 155,882.9 um2
+     - 160,744.5 um2
    * - keep-out, rounded outward
-     - 111.672 x 83.970 um against W/5 = 111.672 and 3H/10 = 83.754
+     - 113.400 x 85.050 um against W/5 = 113.400 and 3H/10 = 85.050
+
+Outlines at 388308a
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At 388308a
+     - At 0830017
+   * - partition synthesized cells
+     - 14,496
+     - 16,354
+   * - partition die
+     - 100.440 x 129.060 um
+     - 101.898 x 131.760 um
+   * - top die
+     - 558.360 x 279.180 um
+     - 567.000 x 283.500 um
+   * - keep-out
+     - 111.672 x 83.970 um
+     - 113.400 x 85.050 um
