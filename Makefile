@@ -83,6 +83,12 @@ equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
 include checks/checks.mk
 include tb/bench.mk
 
+# small pictures for the README and the run records, from the routed top and the placed partition
+.PHONY: runs-pictures
+runs-pictures: $(BUILD)/top/final.png $(BUILD)/partition/reports/2_place.png
+	convert $(BUILD)/top/final.png -resize 900x -colors 64 runs/binner.png
+	convert $(BUILD)/partition/reports/2_place.png -resize 400x -colors 64 runs/binner_partition_place.png
+
 # swap protocol models, outside CI
 .PHONY: model counterexamples
 

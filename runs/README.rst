@@ -4,7 +4,9 @@ Runs
 Each row is one run of a level's flow or of the sign-off command. Slack is at
 the slow corner unless marked, by the flow's own timing up to routing and by
 the sign-off command where the stage says so. The records named in the last
-column give the paths, the cause and the fix.
+column give the paths, the cause and the fix. ``binner.png`` (the routed top)
+and ``binner_partition_place.png`` (the placed partition) are made by ``make
+runs-pictures`` from the layout of commit 0830017.
 
 .. list-table::
    :header-rows: 1
