@@ -30,6 +30,16 @@ global_placement -timing_driven -density $place_density
 # top chains, stitched by location
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
 
+# scan_en is constant in both modes of the constraints, so repair sees no
+# slew on its tree and would downsize and merge the buffers that hold it
+# under the limit. The buffers are kept as built, and repair may still
+# buffer the long nets out to the partitions.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
