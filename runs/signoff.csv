@@ -4,18 +4,18 @@ binner,bench_binning_cycles,2295
 binner,bench_replay_idle_cycles,0
 binner,bench_turnaround_cycles,10
 binner,binning_excess_cycles,-3
-binner,cell_area_um2,1853.6
+binner,cell_area_um2,1827.4
 binner,core_area_um2,160744
 binner,die_area_um2,160744
 binner,excepted_endpoints,0
 binner,exceptions,2
-binner,hold_slack_ns,0.00764
+binner,hold_slack_ns,0.008388
 binner,period_ns,1.176
-binner,power_mw,280.675
-binner,setup_slack_ns,0.043275
+binner,power_mw,280.6
+binner,setup_slack_ns,0.033546
 binner,synth_cells,7710
 binner,timed_endpoints,13246
-binner,wire_length_um,173530
+binner,wire_length_um,175620
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
