@@ -87,7 +87,7 @@ testbench.
      - Draws of two one-bin triangles, the second with ``flush`` in partition 0. A batch of one primitive held its buffer for 7 cycles, so partition 0 took a batch every 3.5 cycles where the stream brings one every 2. The top binned 400 triangles in 672 cycles against 400.
      - serious
      - A buffer holds up to four batches from slice boundaries. A batch that has arrived whole in the FIFO and fits is appended to the buffer that waits for replay, and the writer gives way to replay on a shared record macro (Batch swap, rules 4 and 9).
-     - Bench run ``short_batches``: draws of D one-bin triangles, D from 2 to 8, whose last P fall in partition 0. Every shape with P/D below two thirds keeps the stated rate (the stream above in 400 cycles), and every shape stays within the two-buffer bound. Before the fix this shape and three others missed the rate. ``make bench-probes`` asserts that no record macro is read and written in one cycle, and that appends and the writer's hold occur.
+     - Bench run ``short_batches``: draws of D one-bin triangles, D from 2 to 8, whose last P fall in one partition, another for each shape. Every shape with P/D below two thirds keeps the stated rate (the stream above in 400 cycles), and every shape stays within the two-buffer bound. Before the fix this shape and three others missed the rate. Bench run ``appends``: a batch behind a full buffer is appended without a replay idle cycle after a core reset with primitives pending, and a batch with a triangle from index 192 waits instead of being appended, in every partition. ``make bench-probes`` asserts that no record macro is read and written in one cycle, and that appends and the writer's hold occur.
    * - R15
      - A full-screen triangle holds the issue slot for 64 cycles, and a ``new_state`` triangle waits behind it. The close rode on that triangle and reached the links 73 cycles after the top could have decided it, 78 after the triangle's handshake, with replay idle and the links ready.
      - serious
