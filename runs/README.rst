@@ -171,3 +171,43 @@ runs-pictures`` from the layout of commit 0830017.
      - not run
      - 160,744
      - ``review-cases.rst``
+   * - T9
+     - binner, b334b1c (scan enable buffers kept as built)
+     - routed and extracted (flow); electrical check alone passed, after the slew failure of the run below
+     - 0 (worst +34.2 ps)
+     - 0
+     - +8.7 ps fast
+     - 0
+     - 0
+     - 160,744
+     - ``review-cases.rst``
+   * - C2
+     - both, 70b55f3, clean checkout
+     - make signoff: partition SIGNOFF PASS; top failed only electrical (scan enable slew, 38 pins at 0.350 ns against 0.320)
+     - +104.9 ps, +43.3 ps
+     - 0
+     - +16.8 ps, +7.6 ps fast
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``review-cases.rst``
+   * - C3
+     - both, 2f0deec, clean checkout
+     - make signoff: SIGNOFF PASS at both levels (28 and 30 checks), own checks after
+     - +104.9 ps, +33.5 ps
+     - 0
+     - +16.8 ps, +8.4 ps fast
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``review-cases.rst``
+   * - F1
+     - both, ac32320 (testbench with the run appends)
+     - sign-off function checks (lock, design, bench, coverage, mutants): passed at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``

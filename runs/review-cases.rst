@@ -77,7 +77,7 @@ flows' own and the sign-off command's, on 388308a's RTL before and on
      - 567.00 x 283.50 um
    * - top setup and hold at sign-off
      - +18.9 ps, +6.5 ps
-     - +43.3 ps, +7.6 ps
+     - +33.5 ps, +8.4 ps
 
 Two shapes of the grid became slightly slower, both at two thirds of the
 primitives in one partition or more, where only the two-buffer bound
@@ -88,6 +88,17 @@ The partition's worst path inside the block now runs from the closed-batch
 list through the slice range, the nonempty bits and the first-set search to
 the prefetch queue's count, with 60.9 ps to spare after routing. The worst
 path overall is still the broadcast input at its port budget.
+
+The first whole sign-off of the larger top (commit 70b55f3) failed only the
+slew check, on 38 scan enable pins of the broadcast register::
+
+   fail slew/func/SS: 38 pins over; worst u_broadcast.bcast_data[149]$_DFFE_PP_/SE 0.3497 ns (at most 0.32)
+
+scan_en is constant in both modes of the constraints, so repair saw no slew
+on the scan enable tree, downsized its buffers and merged groups of 24 sinks
+into nets of up to 42. The tree's buffers are now kept as built (commit
+b334b1c), and the clean ``make signoff`` of commit 2f0deec passed at both
+levels.
 
 Not checked: the bench's model of issue and decision cycles ignores credit
 stalls, so turnaround and idle splits are not judged in stalled streams, and
