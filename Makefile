@@ -60,6 +60,7 @@ include tools/equiv.mk
 # layout
 -include flow/partition/partition.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 include checks/checks.mk
 include tb/bench.mk
 
@@ -157,14 +158,17 @@ checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 
 # hand-off views for chip integration
+# The top's abstract, timing models, parasitics and stand-alone constraints
+# are checked against the routed top before they are copied.
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: final-partition final-top
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/binner $(HANDOFF_DIR)/binner_partition $(HANDOFF_DIR)/constraints
+handoff: final-partition final-top views-top handoff-sdc handoff-checks handoff-checks-bad
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/binner $(HANDOFF_DIR)/binner_partition
 	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final.def $(BUILD)/top/final.spef $(HANDOFF_DIR)/binner/
+	cp $(TOP_VIEWS)/binner.lef $(TOP_VIEWS)/binner_*.lib $(TOP_VIEWS)/binner_*.spef $(TOP_VIEWS)/checks.txt \
+		$(HANDOFF_SDCS) $(HANDOFF_DIR)/binner/
 	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.v $(BUILD)/partition/final.def $(HANDOFF_DIR)/binner_partition/
 	cp $(BUILD)/partition/views/binner_partition.lef $(BUILD)/partition/views/binner_partition_*.lib \
 		$(BUILD)/partition/views/binner_partition_*.spef $(HANDOFF_DIR)/binner_partition/
-	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
 	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views in $(HANDOFF_DIR)"
