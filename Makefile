@@ -157,6 +157,12 @@ signoff-top:
 checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
 
+# the exit criteria's tables, from the build of a whole sign-off run
+.PHONY: exit-report
+
+exit-report:
+	python3 checks/exit_report.py --build $(BUILD) --out doc/exit-report.rst
+
 # hand-off views for chip integration
 # The top's abstract, timing models, parasitics and stand-alone constraints
 # are checked against the routed top before they are copied.

@@ -3,36 +3,228 @@ Integration notes
 
 Oronsay-BIN is handed to chip integration as one hard block, ``binner``, that
 contains eight placements of the hard partition ``binner_partition``. This
-page gives what the chip needs to place, feed, clock and time it. The ports
-and registers are described in the interface document.
+page gives what the chip needs to place, feed, clock, reset and test it
+beyond the views themselves. The ports and registers are described in the
+interface document.
 
-Hand-off views
---------------
+Figures name the run that gave them. Two sources are used: the clean
+``make signoff`` of commit 2f0deec (run C3 in the run table), and the build
+of commit 3c1637b through the layout flow, without a sign-off run, read with
+the scripts named below. Every figure of either source is replaced by that
+of the release run when it is made. The library set, the Vt mix and the
+static drop of each level are in the exit report, which a script writes
+from the release build.
 
-``make handoff`` gathers the views into ``build/handoff`` with a checksum
-manifest.
+Views
+-----
 
-.. list-table::
-   :header-rows: 1
+Chip integration places ``binner`` as one hard block. Its abstract, timing
+models, parasitics and stand-alone constraints are written from the routed top
+(``build/top/final.odb``) and checked against it before ``make handoff`` copies
+them into ``build/handoff/binner/`` and lists them in the manifest. The rules
+are in ``flow/handoff.mk``, which the Makefile includes after the top's rules.
+Every figure below comes from ``make handoff`` on the routed top of commit
+3c1637b. The views, constraints and checks took 95 s from an empty
+``build/top/views``.
 
-   * - View
-     - Files
-   * - layout
-     - ``binner/final.gds`` (the top with the eight partitions merged), ``binner/final.def``
-   * - netlists
-     - ``binner/final.v`` (the top, partitions as instances), ``binner_partition/final.v``
-   * - parasitics
-     - ``binner/final.spef``, ``binner_partition/binner_partition_SS.spef``, ``_TT.spef``, ``_FF.spef``
-   * - partition abstract and timing views
-     - ``binner_partition/binner_partition.lef``, ``binner_partition_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - constraints
-     - ``constraints/binner.func.sdc`` and ``binner.shift.sdc`` with the files they source
+=====================================  =====================================================  =====================================================
+File in ``build/handoff/binner/``      Purpose                                                Made by
+=====================================  =====================================================  =====================================================
+``binner.lef``                         abstract: outline, signal pins, supply pins,           ``make views-top``, ``flow/top/views.tcl`` at SS
+                                       obstructions
+``binner_SS.lib``, ``_TT``, ``_FF``    timing model of the functional mode at each corner     ``make views-top``, ``flow/top/views.tcl``, one
+                                                                                              session a corner
+``binner_SS.spef``, ``_TT``, ``_FF``   parasitics of the routed top at each corner            ``make views-top``, same sessions as the models
+``binner.func.SS.sdc`` and the other   stand-alone constraints of each mode (func, shift)     ``make handoff-sdc``,
+five                                   at each corner                                         ``constraints/handoff/resolve.tcl``
+``checks.txt``                         results of the view checks                             ``make handoff-checks``
+``final.gds``, ``final.v``,            layout, routed netlist and the route stage's           the top's flow (``make final-top``)
+``final.def``, ``final.spef``          extraction
+=====================================  =====================================================  =====================================================
 
-The constraints count port delays from the mean clock arrival at the block's
-registers through the sign-off command's ``at_mean_arrival`` helper. Before
-the clock tree is built it gives ``-clock clk``, and after it a reference pin
-at the mean arrival, so a chip-level run must source the same helper or
-replace it with the block's measured insertion delay (below).
+The stand-alone constraints are also committed in ``constraints/handoff/``,
+because they change with the layout. Each file names its generator in its
+first line.
+
+Abstract
+~~~~~~~~
+
+The outline is 567.000 x 283.500 um. The abstract is the layout tool's
+abstract of the routed top with its supply pins and upper obstructions
+redrawn.
+
+=========================  ===========  ======  =========
+Pins                       Edge         Layer   Count
+=========================  ===========  ======  =========
+clocks, resets, geometry   west         M4      313
+stream, AXI, scan
+raster links 0 to 3        north        M5      648
+raster links 4 to 7        south        M5      648
+VDD                        over the     M9      198 shapes
+                           die
+VSS                        over the     M9      165 shapes
+                           die
+=========================  ===========  ======  =========
+
+``clk`` and ``axi_clk`` are marked as clock pins. A supply pin shape is the
+part of an M9 mesh strap (1.6 um wide) under one 16 um bump pad, taken from the
+grid's bump points (``build/top/power_sources.toml``, the list that the
+sign-off configuration carries). Bumps are 50 um apart on each rail, with VSS
+offset by half a pitch. M1 to M8 are obstructed over the whole outline, which
+covers the northeast keep-out. On M9 the rest of every mesh strap is an
+obstruction, so the chip's bumps land only on the pin shapes.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads one corner only, because with
+several corners loaded the model takes the slow delays at every corner and the
+fast model would hide hold. The sessions read the functional constraints
+without the port drivers, since the clock port's driving cell would otherwise
+be counted into every arc. The clocks are propagated, so the arcs carry the
+routed tree's insertion delay, and the partitions are timed through their own
+models, as in the top's flow.
+
+The setup and hold arcs of the model hold the 5% derates of the paths inside
+the block. Its clock-to-output arcs hold delays without derates, so a
+chip-level run must derate them like every other cell, as the checks below do
+with the block's own derates. The shift mode has no model.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules have one corner, so the three SPEF files hold the
+same parasitics, which are also those of ``final.spef``.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off constraints measure every port budget from the clock arrival at a
+reference register near the tree's mean, through a helper of the sign-off
+installation. The generator reads the sign-off constraints of one mode on the
+routed top at one corner and writes them with every port delay as a number
+against the clock edge at the port. An input delay adds the reference
+register's late arrival to a maximum budget and its early arrival to a minimum
+one. An output delay subtracts the early arrival from a maximum budget and the
+late arrival from a minimum one. Each port delay also carries the clock
+reconvergence credit that the timer gives the port's worst path against the
+reference register, because a plain number gets no such credit. That credit
+differs between the raster links of different partitions, so output delays
+come in several groups.
+
+======  =========================================  =============  ============
+Corner  Reference register                         clk arrival    axi_clk
+                                                   early/late     arrival
+                                                   (ps)           early/late
+                                                                  (ps)
+======  =========================================  =============  ============
+SS      ``u_axi_regs.coverage_sum[13]`` (clk),     453.0 / 521.4  461.7 / 530.1
+        ``u_axi_regs.coverage_hi[10]`` (axi_clk)
+TT      same                                       344.5 / 395.0  337.8 / 386.5
+FF      same                                       283.1 / 323.6  264.9 / 301.7
+======  =========================================  =============  ============
+
+The files hold the layout's arrivals, so they must be regenerated
+(``make handoff-sdc``) and committed with every new routed top.
+
+Make targets
+~~~~~~~~~~~~
+
+=========================  ======================================================
+Target                     Result
+=========================  ======================================================
+``views-top``              abstract, models and parasitics in ``build/top/views``
+``handoff-sdc``            the six stand-alone files in ``constraints/handoff``
+``handoff-checks``         ``build/top/views/checks.txt``, fails on any mismatch
+``handoff-checks-bad``     fails unless every check fails on its bad input
+``handoff``                all of the above, the copies and the manifest
+=========================  ======================================================
+
+Checks
+~~~~~~
+
+``make handoff-checks`` loads every view once and compares two sets of slacks.
+It fails on a missing file, an unparsed line, a port timed in one view only, or
+any difference beyond the tolerance.
+
+Loading. The abstract, the three models, the three SPEF files and the six
+stand-alone constraint files (the last two on the routed netlist) are read by
+the open timer. Any warning or error fails the check, and none was given. The same session finds every signal pin of the
+abstract on the outline (313 on M4 at the west edge, 648 on M5 at each of the
+north and south edges), the 1,609 signal pins equal to the ports of the routed
+netlist, and each of the 594 VDD and 495 VSS bump points on a pin shape of its
+net. The constraint files are read again in the check sessions below, where
+any warning of the reading stops the session (the expected warning that
+``axi_clk`` has no path from ``clk`` aside).
+
+Constraints. The routed top with its SPEF is timed once with the sign-off
+constraints and once with the stand-alone file, for each mode and corner. The
+worst setup and hold slack and the worst setup and hold slack of each of the
+1,607 signal ports must agree within 0.05 ps, since the delays are written to
+0.01 ps. The largest port difference was 0.006 ps.
+
+=====  ======  =======================  =======================
+Mode   Corner  Worst setup (ps),        Worst hold (ps),
+               sign-off / stand-alone   sign-off / stand-alone
+=====  ======  =======================  =======================
+func   SS      34.183 / 34.179          20.948 / 20.945
+func   TT      227.740 / 227.745        15.364 / 15.366
+func   FF      328.422 / 328.425        8.654 / 8.653
+shift  SS      6121.284 / 6121.281      20.948 / 20.945
+shift  TT      6381.418 / 6381.418      15.364 / 15.366
+shift  FF      6522.513 / 6522.518      8.654 / 8.653
+=====  ======  =======================  =======================
+
+Timing models. Each model is timed in a netlist that holds only the block,
+with the stand-alone functional constraints of its corner, and each port's
+worst setup and hold slack is compared with the routed top's under the same
+constraints. Through the model an input's slack comes from its setup and hold
+arcs and an output's from its clock-to-output arcs. The tolerance is 5 ps. The
+model merges all paths from one port into one arc per edge and interpolates
+between eight characterized slews, so a port that fans out to many registers
+can differ by a few ps. 5 ps is below the 8 ps hold uncertainty, so a
+difference inside it can't hide a hold fault of the size that uncertainty
+covers.
+
+======  ==========================  ==========================
+Corner  Largest setup difference    Largest hold difference
+======  ==========================  ==========================
+SS      -2.563 ps (``scan_in[4]``)  +2.133 ps (``scan_in[4]``)
+TT      -2.310 ps (``scan_in[4]``)  +2.343 ps (``scan_in[4]``)
+FF      -2.385 ps (``scan_in[6]``)  +2.065 ps (``scan_in[6]``)
+======  ==========================  ==========================
+
+The scan outputs differ by up to 1.10 ps and every other port by less than
+0.75 ps. 3,172 port checks were timed at each corner. 21 ports have no timed
+path in either mode: ``scan_en``, which is held by case analysis, and the 20
+AXI inputs that no register reads.
+
+Bad inputs. ``make handoff-checks-bad`` runs as part of ``make handoff`` and
+must see every check fail once.
+
+==============================================  ===================================================
+Bad input                                       Failure
+==============================================  ===================================================
+abstract without its first VDD pin shape        VDD bump point 528.5 19.667 lies on no pin
+SS functional file with the output delay of     ``rast0_data[0]`` setup slack 271.667 ps against
+raster links 0, 1 and 4 longer by 1 ps          272.663 ps, and every other port of those links
+slow model timed at the fast corner, as a       ``axi_rst_n`` hold slack -165.631 ps against
+session with several corners would write it     8.653 ps, and most other ports
+==============================================  ===================================================
+
+A model written from the constraints with the port drivers came out identical
+to the one without them at the typical corner, so that hazard did not show in
+this run. The views are still written without the drivers.
+
+Not checked
+~~~~~~~~~~~
+
+The abstract was read but not used by a router at chip level, and it carries no
+antenna figures. The timing model of the shift mode was not written. The
+constraint checks time the top with the layout tool's timer, as the top's flow
+does. The sign-off command's own timing was not run on the stand-alone files.
+The GDS, netlist and DEF of the hand-off are copied unchanged and were not
+checked here.
 
 Outline and edges
 -----------------
@@ -48,61 +240,202 @@ Outline and edges
      - 101.898 x 131.760 um each; 0 to 3 in the north row in R0, 4 to 7 in the south row mirrored (MX)
    * - channels
      - 10.422 um between partitions in a row, 11.880 um centre channel
-   * - keep-out
-     - (453.600, 198.450) to (567.000, 283.500) um, for the die's process monitor and thermal diode
-   * - west edge
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, the geometry stream, the AXI port and the scan port, 313 pins at a 0.432 um pitch
-   * - north edge
-     - raster links 0 to 3, each above its partition, 648 pins
-   * - south edge
-     - raster links 4 to 7, each below its partition, 648 pins
    * - signal layers
      - M2 to M7 in the top, M2 to M6 in the partitions; M7 only over the partitions
    * - supply layers
      - M8 and M9 mesh over the whole die, M7 straps to the partitions' M6 supply pins
 
-The keep-out holds no cell and no wire on M1 to M7. The chip may route over
-it on M8 and above.
+The keep-out at the northeast corner runs from (453.600, 198.450) to
+(567.000, 283.500) um, 113.400 x 85.050 um, which is one fifth of the width
+by three tenths of the height rounded outward to the site and row grid. It
+is reserved for the die's process monitor and thermal diode. The block has no
+cell in it and no wire on M1 to M7, and its M8 and M9 supply mesh crosses it,
+so the chip's monitor and diode are placed there and wired on M1 to M7.
+
+Pin order
+~~~~~~~~~
+
+Signal pins stand on three edges and none on the east edge. The west pins
+are on M4 at a 0.432 um pitch and are listed north to south. Each raster
+link is on M5 at a 0.576 um pitch, directly over (north row) or under (south
+row) the partition that drives it, and is listed west to east. The table was
+read from the routed top of the build of commit 3c1637b by
+``checks/pin_order.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pins
+     - Span (um)
+   * - west
+     - ``geom_valid``, ``geom_ready``, ``geom_data[127]`` down to ``geom_data[0]``
+     - 130
+     - y 143.244 to 87.516
+   * - west
+     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - 4
+     - y 87.084 to 85.788
+   * - west
+     - AXI write address, write data, write response, read address and read data channels in that order, each with valid, ready, then its fields from the most significant bit down
+     - 106
+     - y 85.356 to 39.996
+   * - west
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[35]``, ``scan_out[0]`` to ``scan_out[35]``
+     - 73
+     - y 39.564 to 8.460
+   * - north
+     - for N = 0 to 3: ``rastN_data[0]`` to ``rastN_data[79]``, ``rastN_valid``, ``rastN_ready``, ``rastN_data[80]`` to ``rastN_data[159]``
+     - 648
+     - link 0 at x 8.316 to 102.204, link 1 at 120.636 to 214.524, link 2 at 232.956 to 326.844, link 3 at 345.276 to 439.164
+   * - south
+     - the same order for N = 4 to 7
+     - 648
+     - link 4 at x 127.548 to 221.436, link 5 at 239.868 to 333.756, link 6 at 352.188 to 446.076, link 7 at 464.508 to 558.396
 
 Power
 -----
 
-The block has one supply, VDD, and ground, VSS, both on the M9 mesh. The
-static drop was analysed with the mesh fed at bumps of 16 um on a 50 um pitch
-for each rail, with VSS offset by half a pitch: 66 VDD and 55 VSS bumps,
-which feed the M9 straps under them at 594 and 495 points. The chip's bump
-plan must feed the mesh at least that densely for the
-block's share of the drop (2.0% at the top, 1.0% inside a partition) to hold.
-Each ``fakeram_256x128`` is counted at 1.5 mW and each ``fakeregfile_128x64``
-at 1.0 mW.
+The block has one supply, VDD, and ground, VSS, both brought out on the M9
+mesh. Its static drop was analysed with the mesh fed at 16 um bumps on a
+50 um pitch for each rail, VSS offset from VDD by half a pitch. Each bump
+feeds every M9 strap of its rail that it crosses, at the bump's centre line
+and a third of the bump above and below it.
 
-Clocks and resets
------------------
-
-``clk`` runs at 850 MHz. ``axi_clk`` must come from the chip's divide-by-two
-of the same source, with its rising edges aligned to ``clk``'s at the block's
-pins, because every path between the two is timed as synchronous. In shift
-mode both pins are driven by the tester at 100 MHz in phase.
-
-.. list-table:: Clock insertion
+.. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Slow corner, routed
-     - Fast corner, after the tree
-   * - ``clk`` at the top's registers
-     - 499 to 509 ps
-     - 308 to 318 ps
-   * - ``clk`` at the partitions' registers (top tree and the partitions' own)
-     - 547 to 561 ps, mean 554 ps
-     - 319 to 330 ps, mean 324 ps
-   * - ``axi_clk``
-     - 508 ps
-     - 287 ps
+   * - Rail
+     - Bumps
+     - Bump centres (um)
+     - Source points on M9
+   * - VDD
+     - 66
+     - x = 25, 75, ... 525 and y = 25, 75, ... 275
+     - 594
+   * - VSS
+     - 55
+     - x = 50, 100, ... 550 and y = 50, 100, ... 250
+     - 495
 
-``rst_n`` and ``axi_rst_n`` are active low and synchronous to their clocks.
-Each may be asserted alone. The block's logic leaves reset up to three clock
-cycles after the pin is released, and no port accepts a transfer before.
+The chip's bump plan must feed the mesh at least that densely for the
+block's share of the drop (2.0% at the top and 1.0% inside a partition) to
+hold. The block's power on the workload was measured by the sign-off
+command in C3, at 850 MHz at the typical corner (0.70 V, 25 C). The current
+is that power over 0.70 V, and VSS returns what VDD supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current on VDD and on VSS
+   * - each partition
+     - 34.3 mW
+     - 49.0 mA
+   * - the top's own logic
+     - 6.0 mW
+     - 8.6 mA
+   * - the block
+     - 280.6 mW
+     - 400.9 mA, on average 6.1 mA a VDD bump and 7.3 mA a VSS bump
+
+In C3 the worst drop was 0.589% inside a partition and 1.577% at the top,
+2.166% in all against 3%.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz. ``axi_clk`` must come from the chip's divide-by-two
+of the same source, with its rising edges aligned to every other rising edge
+of ``clk`` at the block's pins, because every path between the two is timed
+as synchronous with no offset. An offset of ``axi_clk`` against ``clk`` at
+the pins moves the slack of those paths one for one. In shift mode both pins
+are driven by the tester at 100 MHz in phase.
+
+The insertion delay runs from the block's clock pin to the clock pins of
+the flip-flops and SRAMs. Each range runs from the earliest arrival, with
+the early derate of 0.95, to the latest, with the late derate of 1.05, and
+the mean is taken over the midpoints.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock and sinks
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk``, the top's 1,862 flip-flops
+     - 447.1 to 522.3, mean 485.8
+     - 338.3 to 395.7, mean 367.9
+     - 276.4 to 324.3, mean 301.4
+   * - ``clk``, the partitions' 36,064 flip-flops
+     - 458.9 to 579.3, mean 516.7
+     - 335.8 to 426.4, mean 379.0
+     - 265.8 to 343.2, mean 301.7
+   * - ``clk``, 48 SRAM clock pins
+     - 481.7 to 605.3, mean 545.4
+     - 352.8 to 443.9, mean 397.8
+     - 279.9 to 355.2, mean 315.0
+   * - ``axi_clk``, the top's 77 flip-flops
+     - 461.2 to 530.5, mean 495.8
+     - 337.1 to 386.8, mean 362.0
+     - 264.2 to 301.9, mean 283.1
+
+.. list-table:: Worst slack between the two clocks (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Typical corner
+     - Fast corner
+     - Limits
+   * - ``clk`` to ``axi_clk``, setup
+     - 338.6
+     - 587.8
+     - 721.8
+     - ``axi_clk`` early
+   * - ``clk`` to ``axi_clk``, hold
+     - 51.9
+     - 40.4
+     - 38.3
+     - ``axi_clk`` late
+   * - ``axi_clk`` to ``clk``, setup
+     - 54.9
+     - 404.4
+     - 599.1
+     - ``axi_clk`` late
+   * - ``axi_clk`` to ``clk``, hold
+     - 168.6
+     - 94.9
+     - 48.0
+     - ``axi_clk`` early
+
+The rising edge of ``axi_clk`` may therefore lag that of ``clk`` by at most
+38 ps and lead it by at most 48 ps at the block's pins, beyond the 35 ps
+setup and 8 ps hold uncertainty that the slack already holds. Both tables
+were made by ``checks/clock_insertion.tcl`` on the routed netlists of the
+build of commit 3c1637b, timed flat with the flow's extracted parasitics of
+the top at every corner and the partition's parasitics of each corner. They
+are replaced by the same script's figures on the release run's sign-off
+parasitics.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low and synchronous to ``clk`` and
+``axi_clk``. Each is taken through a pipeline of flip-flops in its own
+domain, and the logic leaves reset up to three cycles of its clock after the
+pin is released. No port accepts a transfer before then.
+
+At power-up both resets must be asserted together with both clocks running,
+for at least 8 cycles of ``axi_clk``, and released together at a common
+rising edge of the two clocks. This is the sequence that the testbench and
+the four-state reset check apply, and the configuration registers have no
+defined value before the AXI reset. After power-up either reset may be
+asserted alone at any time, and the interface document (section Resets)
+gives what each does at the ports.
 
 Port timing
 -----------
@@ -146,21 +479,71 @@ registers.
 Minimum delays are 0. Every input is modelled as driven by a
 ``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF.
 
+The block's own constraints count port delays from the mean clock arrival
+at its registers through the sign-off command's ``at_mean_arrival`` helper.
+The stand-alone constraints in ``constraints/handoff`` give the same budgets
+for each mode and corner with the delays resolved from the routed tree, so
+they count from the clock edge at the port and need no helper.
+
 Scan
 ----
 
-The block has 36 chains. Chains 0 to 2 hold about 620 of the top's ``clk``
-registers each and chain 3 its 77 ``axi_clk`` registers; chains 4 to 35 are
-the partitions' four chains each, of 1,079 or 1,080 registers. ASAP7's scan
-flip-flops have only an inverted output, so a chain inverts the data at each
-stage; a chain of odd length, or with a hold inverter on it, returns the
-complement. Shift at 100 MHz with ``scan_en`` at 1, which also opens every
-clock gate.
+The block has 36 chains, all on the west edge. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are the top's own, and
+chains 4 to 35 are the partitions' chains, chain j of partition p being
+chain 4 + 4p + j. A partition's chain is wired straight from the top's pins
+to the partition's own scan ports, with no top flip-flop on it. In shift mode
+``scan_en`` is held at 1, which selects the scan input of every flip-flop
+and opens every clock gate, and both clocks run at 100 MHz in phase. No
+chain mixes the two clocks, so there is no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flip-flops each
+     - At ``scan_out``
+   * - 0
+     - top
+     - ``clk``
+     - 620
+     - the data shifted in
+   * - 1 and 2
+     - top
+     - ``clk``
+     - 621
+     - the complement
+   * - 3
+     - top
+     - ``axi_clk``
+     - 77
+     - the complement
+   * - 4 + 4p to 7 + 4p, for p = 0 to 7
+     - partition p
+     - ``clk``
+     - 1,127
+     - the complement
+
+ASAP7's scan flip-flops have only an inverted output, so a chain inverts
+the data at each stage and at each inverter that repair left on it. The
+last column gives what an odd or even count of inversions makes of the data.
+The longest chain takes 1,127 shift cycles, 11.27 us at 100 MHz. The lengths
+and inversions were traced in the netlists of the build of commit 3c1637b by
+``checks/scan_chains.py``, and match those that the shift simulation of C3
+pushed through every chain.
 
 Estimates
 ---------
 
-The SRAMs have typical-only timing views and no drawn layout in the kit. Their
-timing carries a 10% derate, their power is the stated per-macro figure, and
-they stand as empty cells in the GDS. Every figure that rests on them
-(timing at the SRAM pins, power and IR drop) is an estimate.
+The SRAMs have typical-only timing views and no drawn layout in the kit.
+Their timing carries a 10% derate. Their power is what the typical views give
+on the workload together with the stated 1.5 mW for each
+``fakeram_256x128`` and 1.0 mW for each ``fakeregfile_128x64``. They stand as
+empty cells in the GDS. These figures rest on them and are estimates:
+
+* timing at the SRAM pins, in the partition's timing views as well
+* the insertion delay at the SRAM clock pins
+* the power and current on the workload
+* the static drop at both levels
