@@ -247,12 +247,24 @@ found by the testbench and later added to the pipeline model.
    batch, from the slice after that buffer's last batch, if all of these
    hold: no batch is open, a close behind the triangle in the input FIFO
    shows that the whole batch has arrived, every triangle in the FIFO fits
-   below the end of the buffer from that slice, and that buffer holds at
-   most 3 primitives not yet picked or the other buffer holds at least 8.
-   The last condition keeps appends away from a buffer that replay will
-   soon read for many cycles (rule 9). Otherwise the triangle waits at the
+   below the end of the buffer from that slice, and either that buffer
+   holds at most 3 primitives not yet picked or the other buffer holds more
+   than the walk bound of the FIFO. Otherwise the triangle waits at the
    head. The batch keeps the batch count of that time as its sequence
    number.
+
+   The walk bound adds, over the FIFO's entries, 1 for a word that stores
+   nothing in the partition and, for a stored triangle, the bin rows of its
+   box times its bin columns divided by 8 and rounded up. A row holds one bin
+   of the partition in every 8 columns, so this is at least the number of
+   bins that the triangle walks. The word in the input register is left
+   out, because it is the last word of the batch or comes after it, and the
+   walk of a batch's last triangle delays no pop of that batch. Replay reads
+   the other buffer for at least as many cycles as it holds primitives not
+   yet picked, and the last triangle of the batch is popped before the walk
+   bound has passed, so under the second condition rule 9 never holds the
+   batch back. Under the first it holds a triangle back for at most 3
+   cycles.
 5. Closed batches are replayed in the order of their closes, each as a batch
    of its own. The bin selector starts a closed batch in the cycle after its
    close, and the next one in the cycle after it has issued the last read of
@@ -270,8 +282,14 @@ found by the testbench and later added to the pipeline model.
 7. Every mask read carries its buffer and the slices of its batch. The record
    macro is chosen by the buffer, and a link word takes the sequence number
    of the oldest batch not yet released, with the record address less 64
-   times the batch's first slice as its index. Last-of-batch is the last pick
-   of a working mask whose last-bin bit is set.
+   times the batch's first slice as its index. Both are looked up in the
+   cycle that presents the record address to the macro, in which the oldest
+   batch not yet released is the batch of that record. A lookup at the pick
+   would give the first word of a batch appended behind another the first
+   slice of the batch before it, and a lookup at the link would give the
+   last word of the batch before it the sequence number of the next.
+   Last-of-batch is the last pick of a working mask whose last-bin bit is
+   set.
 8. A batch is released at the edge at which the record macro reads the
    primitive that carries last-of-batch, and the slice flags of its slices
    are cleared at that edge. A buffer is free from the next cycle once its
@@ -372,14 +390,17 @@ tools do.
 Partition
 ~~~~~~~~~
 
-The partition estimate is 24,000 cells of about 0.12 um2, 2,880 um2, hold
-buffers included. The macros take 2 x 1,404.5 um2 (16.72 x 84.0 um) plus
-4 x 280.9 um2 (8.36 x 33.6 um), 3,932 um2. At 52% the core is
+The partition's outline is 101.898 x 131.760 um (13,426.1 um2), frozen with
+the RTL. Its core of 99.738 x 129.600 um is set from the synthesized
+netlist at RTL freeze, scan flip-flops included: 16,354 cells and the
+macros' 3,932.5 um2 (2 x 16.72 x 84.0 um plus 4 x 8.36 x 33.6 um) fill 52%
+of it, and the aspect is 1.3 or less. The die adds a margin of 1.08 um on
+every side. The outline stays when the synthesized size moves
+after freeze, and the utilization at the floorplan is then reported against
+it.
 
-  (2,880 + 3,932) / 0.52 = 13,100 um2
-
-and at aspect 1.3 it is about 100 x 131 um. The core is set from the
-synthesized netlist, scan flip-flops included, at RTL freeze.
+The outline began as an estimate of 24,000 cells of about 0.12 um2 with hold
+buffers (2,880 um2), which at 52% and aspect 1.3 gave about 100 x 131 um.
 
 Every macro has its pins on one edge, on M4, and blocks M1 to M4, so no pin
 edge faces another macro. From west to east the partition holds record 0
@@ -394,34 +415,36 @@ edge.
 Top
 ~~~
 
-The top is a 2:1 rectangle. With partition width w and height h, centre
-channel c and edge strips s in all, its height and the north row's length
-must satisfy
+The top's outline is 567.000 x 283.500 um (160,744.5 um2), a 2:1 rectangle
+derived from the partition's frozen outline. With partition width w and
+height h, centre channel c and edge strips s in all, the height and the
+north row's length must satisfy
 
   H = 2h + c + s
 
-  4w + 30 + 10 + west strip <= 0.8 (2H)
+  4w + 3 x 10.422 + 10.422 + west strip <= 0.8 W,  W = 2H
 
-where 30 um is the three channels between the north partitions and 10 um the
-clearance to the keep-out. With h = 131 um, c = 12 um and two 4 um strips,
-H = 282 um and the width is 564 um. The north row needs 440 um plus the west
-strip, against 451.2 um, so the west strip may be at most 11.2 um wide.
+where the channels between the north partitions and the clearance to the
+keep-out are each 10.422 um. With h = 131.760 um, c = 11.880 um and two
+strips of 4.050 um, H = 283.500 um and W = 567.000 um. With a west strip of
+4.320 um the north row is 453.600 um, exactly 0.8 W.
 
 The keep-out is one fifth of the width by three tenths of the height at the
-northeast corner, 112.8 x 84.6 um. It is rounded outward, so its west edge
-lies on the site grid (0.054 um) at or west of 4W/5 and its south edge on the
-row grid (0.27 um) at or south of 7H/10, which gives 112.83 x 84.63 um for
-this estimate. It holds a hard placement blockage
-and routing blockages on M1 to M7. The outline is set from the synthesized
-partition at RTL freeze.
+northeast corner, rounded outward so that its west edge lies on the site
+grid (0.054 um) and its south edge on the row grid (0.27 um). It is 113.400 x
+85.050 um with its southwest corner at (453.600, 198.450) um. It holds a hard
+placement blockage and routing blockages on M1 to M7.
+
+The outline began as an estimate from the partition estimate (h = 131 um,
+H = 282 um, W = 564 um, a west strip of at most 11.2 um).
 
 =================================  ===================================================
 item                               placement
 =================================  ===================================================
 north row, partitions 0 to 3       R0, flush with the west strip, inner edge south
 south row, partitions 4 to 7       MX, shifted east, flush with the east strip
-centre channel                     12 um, spine on M4 and M6 with branches to each inner edge
-channels within a row              10 um
+centre channel                     11.88 um, spine on M4 and M6 with branches to each inner edge
+channels within a row              10.422 um
 north and south strips             at least 4 um of rows, raster port buffers
 top logic                          southwest corner, under partition 0, behind the west pins
 =================================  ===================================================

@@ -386,6 +386,62 @@ def replay_holds(result, turnaround=TURNAROUND_DESIGN, margin=0):
     return holds
 
 
+APPEND_NEWER_LIMIT = 3
+
+
+def walk_cycles(box, stored=True):
+    """Walk bound of one input FIFO word: bin rows times column groups of 8.
+
+    box is (bx_min, by_min, bx_max, by_max). A word that stores nothing in
+    the partition is popped at the head in one cycle.
+    """
+    if not stored:
+        return 1
+    bx_min, by_min, bx_max, by_max = box
+    return (by_max - by_min + 1) * ((bx_max - bx_min) // 8 + 1)
+
+
+def may_append(newer_unpicked, older_unpicked, fifo_words):
+    """Rule 4's last condition for appending a batch to the newer buffer.
+
+    fifo_words lists (box, stored) for the words in the input FIFO's
+    entries, the input register left out.
+    """
+    bound = sum(walk_cycles(box, stored) for box, stored in fifo_words)
+    return newer_unpicked <= APPEND_NEWER_LIMIT or older_unpicked > bound
+
+
+def walk_length(box, p, binmap=DEFAULT_MAP):
+    bx_min, by_min, bx_max, by_max = box
+    return sum(1 for by in range(by_min, by_max + 1)
+               for bx in range(bx_min, bx_max + 1)
+               if binmap.partition[bx, by] == p)
+
+
+def check_walk_bound(checker, binmap, bound=walk_cycles):
+    """The walk bound is at least every stored triangle's walk."""
+    short = 0
+    for bx_min in range(COLUMNS):
+        for bx_max in range(bx_min, COLUMNS):
+            for by_min in range(ROWS):
+                for by_max in range(by_min, ROWS):
+                    box = (bx_min, by_min, bx_max, by_max)
+                    for p in range(PARTITIONS):
+                        walk = walk_length(box, p, binmap)
+                        if walk and bound(box) < walk:
+                            short += 1
+    checker.expect(short == 0, f"walk bound below the walk for {short} "
+                   "boxes and partitions")
+
+    # the review case: 8 picks left, a triangle of 8 bins and one of 1
+    eight = (0, 0, 7, 7)
+    checker.expect(walk_length(eight, 0, binmap) == 8, "eight-bin box")
+    checker.expect(not may_append(100, 8, [(eight, True), ((0, 0, 0, 0), True)]),
+                   "append behind a long walk with 8 picks left")
+    checker.expect(may_append(100, 8, [((0, 0, 0, 0), True)] * 7),
+                   "append of 7 one-bin triangles with 8 picks left")
+
+
 def link_errors(result, binmap=DEFAULT_MAP):
     """Compare every link's words with the batches, field by field."""
     errors = []
@@ -648,13 +704,20 @@ def check_links(checker, binmap):
                    "link comparison after repair")
 
 
-def self_check(interleave):
+def floor_walk_cycles(box, stored=True):
+    # column groups rounded down, kept to show the walk check failing
+    bx_min, by_min, bx_max, by_max = box
+    return (by_max - by_min + 1) * max(1, (bx_max - bx_min + 1) // 8)
+
+
+def self_check(interleave, bound=walk_cycles):
     binmap = BinMap(interleave)
     checker = Checker()
     check_bin_map(checker, binmap)
     check_screen(checker, binmap)
     check_batches(checker, binmap)
     check_links(checker, binmap)
+    check_walk_bound(checker, binmap, bound)
     for message in checker.failures[:20]:
         print("FAIL", message)
     if len(checker.failures) > 20:
@@ -680,6 +743,9 @@ def main():
     parser.add_argument("--bad-interleave", action="store_true",
                         help="check the rejected 4 x 2 tile map instead, "
                         "which must fail")
+    parser.add_argument("--bad-walk-bound", action="store_true",
+                        help="check a walk bound with column groups rounded "
+                        "down instead, which must fail")
     parser.add_argument("--geom", metavar="FILE",
                         help="model a stream of geometry words in hex")
     parser.add_argument("--budget", type=lambda s: int(s, 0), default=0,
@@ -689,7 +755,9 @@ def main():
     if arguments.check:
         interleave = (tiled_interleave if arguments.bad_interleave
                       else diagonal_interleave)
-        return self_check(interleave)
+        bound = (floor_walk_cycles if arguments.bad_walk_bound
+                 else walk_cycles)
+        return self_check(interleave, bound)
 
     if arguments.geom:
         result = run(read_hex(arguments.geom), arguments.budget)
