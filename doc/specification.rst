@@ -397,7 +397,7 @@ macros' 3,932.5 um2 (2 x 16.72 x 84.0 um plus 4 x 8.36 x 33.6 um) fill 52%
 of it, and the aspect is 1.3 or less. The die adds a margin of 1.08 um on
 every side. The outline stays when the synthesized size moves
 after freeze, and the utilization at the floorplan is then reported against
-it.
+it. It may rise to 55% before the outline is opened again.
 
 The outline began as an estimate of 24,000 cells of about 0.12 um2 with hold
 buffers (2,880 um2), which at 52% and aspect 1.3 gave about 100 x 131 um.

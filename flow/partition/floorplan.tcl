@@ -9,10 +9,10 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# scan flops before sizing, so that the core counts them
+# scan flops first, so that the utilization counts them
 source $::env(FLOW_SCRIPTS)/scan_insert.tcl
 
-# core size
+# core, frozen with the RTL
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,18 +30,7 @@ foreach lib [$db getLibs] {
     break
   }
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-
-# Rows come in pairs so that both rails of the M1 grid end alike, and the
-# width is rounded up, so the aspect can only fall below its limit.
-set row_pair [expr {2 * $row_height}]
-set core_width [expr {ceil(sqrt($core_area / $floorplan_aspect) / $site_width) * $site_width}]
-set core_height [expr {floor($core_width * $floorplan_aspect / $row_pair) * $row_pair}]
-while {$core_width * $core_height < $core_area} {
-  set core_width [expr {$core_width + $site_width}]
-}
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \

@@ -4,6 +4,12 @@ set design binner_partition
 set site_name asap7sc7p5t
 set floorplan_utilization 0.52
 set floorplan_utilization_tolerance 0.01
+
+# The core was sized from the netlist at RTL freeze at 52%, and stays when a
+# later change moves the netlist. The floorplan then reports the utilization,
+# which may rise to the limit below before the outline is opened again.
+set frozen_core {99.738 129.600}
+set floorplan_utilization_limit 0.55
 set floorplan_aspect 1.3
 set core_margin 1.08
 set macro_halo {2.16 1.08}

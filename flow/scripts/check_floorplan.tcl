@@ -92,9 +92,18 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_of [$inst getMaster]]}]
 }
 set utilization [expr {$used / $core_area}]
-verdict utilization [expr {abs($utilization - $floorplan_utilization) <= $floorplan_utilization_tolerance + 1e-9}] \
-  [format "%.2f%% at the floorplan, target %.0f%% +/- %.0f" [expr {100 * $utilization}] \
-    [expr {100 * $floorplan_utilization}] [expr {100 * $floorplan_utilization_tolerance}]]
+verdict utilization [expr {$utilization >= $floorplan_utilization - $floorplan_utilization_tolerance - 1e-9
+                           && $utilization <= $floorplan_utilization_limit + 1e-9}] \
+  [format "%.2f%% at the floorplan, %.0f%% - %.0f at freeze, limit %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $floorplan_utilization}] [expr {100 * $floorplan_utilization_tolerance}] \
+    [expr {100 * $floorplan_utilization_limit}]]
+
+# core frozen with the RTL
+lassign $frozen_core frozen_width frozen_height
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+verdict frozen_core [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+  [format "%.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height $frozen_width $frozen_height]
 
 set block [load_def $::env(PLACED_DEF)]
 set die [$block getDieArea]
