@@ -7,7 +7,8 @@ its 22,975 cells without taps, fill and macros, and take 400 um2. Each buffer
 was followed to the endpoint of the worst hold path through it, and the
 endpoints were sorted into classes, to find what sets the hold requirement of
 each class and what area and power a later change could recover. The layout
-flow was not changed for this record.
+flow was not changed for the diagnosis, and the last section records the
+step that followed from it.
 
 The figures below were read from that build with
 ``flow/scripts/report_hold_classes.tcl``, run from the repository's root at 2
@@ -401,5 +402,127 @@ The trial layouts were not taken through the scan shift simulation, the
 floorplan and scan checks, equivalence or the sign-off command, and their
 chain wire length and shift-mode timing were not read. The reorder left two
 buffers without a load where they had driven only a scan input. The trial
-scripts are not in the repository, and the flow itself is unchanged. The SRAM
+scripts are not in the repository. The SRAM figures rest on the typical-only
+macro view and are estimates.
+
+Chains in leaf order in the flow
+--------------------------------
+
+The reorder of the trial is now a step of the partition's clock tree stage,
+``flow/scripts/scan_reorder.tcl``. It runs after the tree and the SRAM clock
+buffers and before the timing repair. Each chain is walked from its
+``scan_in`` port through buffers to its ``scan_out`` port, its flops are
+grouped by the clock net at their CLK pins, and only the links that change
+are reconnected, from one flop's QN to the next flop's SI as at stitching. A
+chain therefore keeps its ports, its flops and its count of inversions. The
+step stops the stage when a chain does not walk from port to port, when its
+flops hang from more than one clock port, or when the walk after the reorder
+differs from the order it built. In a session on the clock tree database
+with one scan input cut, it stopped with ``scan: chain 1, after 1050 flops,
+_02534_ leads to 0 scan loads``.
+
+The partition flow was run with ``make final-partition check-partition`` at 4
+threads on commit c42b31a with this step added, and twice, with the same
+summary and the same ``final.v``. The baseline is the flow of the same commit
+without the step. The stage log shows the crossings at each chain::
+
+   scan: chain 0 on clk, 1129 flops on 44 leaf nets, 997 links across leaf nets before and 43 after, 0 link buffers removed
+   scan: chain 1 on clk, 1130 flops on 71 leaf nets, 909 links across leaf nets before and 70 after, 0 link buffers removed
+   scan: chain 2 on clk, 1130 flops on 57 leaf nets, 817 links across leaf nets before and 56 after, 0 link buffers removed
+   scan: chain 3 on clk, 1130 flops on 43 leaf nets, 461 links across leaf nets before and 42 after, 0 link buffers removed
+
+No link carried a buffer at that point, so none was removed. The figures
+below come from the flow's summaries and from
+``flow/scripts/report_hold_classes.tcl`` on both routed databases. The
+shift-mode slacks were read in a session that loads the routed database, the
+shift constraints and the extracted parasitics of both corners with the
+sign-off aim of the route stage's hook. Its func-mode figures equal the
+flow's, and that session's script is not in the repository.
+
+.. list-table:: Partition, routed and extracted
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Chains in leaf order
+   * - scan links across leaf nets (of 4,515)
+     - 3,184
+     - 211
+   * - hold buffers after the clock tree
+     - 4,054
+     - 1,600
+   * - hold buffers after the global route repair
+     - 4,564
+     - 2,061
+   * - hold buffers, routed
+     - 5,024
+     - 2,061
+   * - on flop to flop scan links
+     - 3,286
+     - 198
+   * - on SRAM inputs
+     - 967
+     - 1,052
+   * - on input ports
+     - 520
+     - 514
+   * - hold buffer area (um2)
+     - 403.1
+     - 169.9
+   * - cells without taps, fill and macros
+     - 23,436
+     - 20,569
+   * - setup WNS, slow corner (ps)
+     - +61.9
+     - +53.0
+   * - hold WNS, slow corner (ps)
+     - +30.3
+     - +31.3
+   * - setup WNS, fast corner (ps)
+     - +250.0
+     - +233.2
+   * - hold WNS, fast corner (ps)
+     - +11.5
+     - +10.2
+   * - hold WNS in shift mode, fast corner (ps)
+     - +11.5
+     - +10.2
+   * - router violations
+     - 0
+     - 0
+   * - scan shift, four chains
+     - pass
+     - pass
+
+The step removes 2,963 hold buffers (59%) and 2,867 cells. The route stage
+added no hold buffer after the global route repair, where the baseline added
+460. The SRAM inputs take 85 more buffers, as in the trial, and one buffer
+now sits before the output port ``credit_return``, a class that the baseline
+did not have.
+
+The floorplan and scan checks of ``check-partition`` pass, with chain
+lengths of 1,129 and 1,130. The scan shift check was run on the routed
+netlist of the flow, with ``make check-scan-partition
+CHECK_PARTITION_NETLIST=build/partition/final.v``, because the sign-off
+netlist that its final stage reads was not made. All four chains shift 256
+or 257 bits through with the traced polarity, and the baseline's routed
+netlist passes the same check. ``make check-scan-bad`` passes, because the
+check still fails on a netlist with one scan enable cut. ``make
+equiv-partition EQUIV_NETLIST=build/partition/final.v`` passes in 13 s.
+
+The top was run on the new partition with ``make final-top``, and its route
+checks and ``make check-top`` pass. Its own four chains were left in location
+order. Although 634 of their 1,935 links cross leaf nets, only 44 of the
+top's 686 hold buffers
+lie on them (1 of 1,183 in the baseline), so the cause is not plain there.
+The worst setup slack of the top at the slow corner fell from +71.9 to
++16.1 ps, on a path from ``s_axi_araddr[9]`` to an ``axi_clk`` read data
+register that lies wholly in the top. Its worst hold slack at the fast corner
+is +9.4 ps (+9.8 ps in the baseline), and its cells fell from 14,685 to
+13,641. The scan shift check of the whole block, ``make check-scan-top`` with
+the routed netlists of both levels, passes on all 36 chains.
+
+The sign-off command was not run on either level, so the sign-off netlists,
+the rest of the checks of ``checks-final`` and flat timing across the levels
+were not run. The routed length of the scan links was not read. The SRAM
 figures rest on the typical-only macro view and are estimates.

@@ -114,6 +114,9 @@ dict for {macro pins} $pins_by_macro {
 }
 detailed_placement
 
+# scan chains in leaf order
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again now that it stands.
 set ::clock_tree_built 1

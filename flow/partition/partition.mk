@@ -60,7 +60,7 @@ $(PARTITION_DIR)/2_place.odb: $(call stamp,partition-place,$(PARTITION_PLACE_INP
 # clock tree, timing and hold repair
 PARTITION_CTS_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/cts.tcl \
 	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
-	flow/scripts/report_corners.tcl tools/hooks/partition_cts.tcl
+	flow/scripts/report_corners.tcl flow/scripts/scan_reorder.tcl tools/hooks/partition_cts.tcl
 
 $(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$(PNR_RUN)) \
 		$(PARTITION_DIR)/2_place.odb
