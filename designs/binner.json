@@ -71,7 +71,7 @@
       "+test=close_coverage +seed=1",
       "+test=new_state8,short_batches +seed=1",
       "+test=single_bins +seed=1",
-      "+test=appends,core_reset +seed=1",
+      "+test=appends,core_reset,append_walk +seed=1",
       "+test=axi_reset +seed=1",
       "+test=registers +seed=1",
       "+test=screen_edges +seed=1",
