@@ -4,31 +4,31 @@ binner,bench_binning_cycles,2295
 binner,bench_replay_idle_cycles,0
 binner,bench_turnaround_cycles,10
 binner,binning_excess_cycles,-3
-binner,cell_area_um2,1827.4
+binner,cell_area_um2,1811.3
 binner,core_area_um2,160744
 binner,die_area_um2,160744
 binner,excepted_endpoints,0
 binner,exceptions,2
-binner,hold_slack_ns,0.008388
+binner,hold_slack_ns,0.009001
 binner,period_ns,1.176
-binner,power_mw,280.6
-binner,setup_slack_ns,0.033546
+binner,power_mw,280.5
+binner,setup_slack_ns,0.018591
 binner,synth_cells,7710
 binner,timed_endpoints,13246
-binner,wire_length_um,175620
+binner,wire_length_um,175740
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
 binner_partition,bench_turnaround_cycles,10
-binner_partition,cell_area_um2,3397.4
+binner_partition,cell_area_um2,3184.2
 binner_partition,core_area_um2,12926
 binner_partition,die_area_um2,13426
 binner_partition,excepted_endpoints,0
 binner_partition,exceptions,2
-binner_partition,hold_slack_ns,0.016753
+binner_partition,hold_slack_ns,0.015935
 binner_partition,period_ns,1.176
-binner_partition,power_mw,34.323
-binner_partition,setup_slack_ns,0.10487
-binner_partition,synth_cells,16354
-binner_partition,timed_endpoints,20104
-binner_partition,wire_length_um,1.6008e+05
+binner_partition,power_mw,34.319
+binner_partition,setup_slack_ns,0.11777
+binner_partition,synth_cells,16648
+binner_partition,timed_endpoints,20148
+binner_partition,wire_length_um,1.6459e+05
