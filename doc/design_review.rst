@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets.
 Each finding below has its failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R12 to R15 come
-from a second reading of the plan, after the first sign-off. Rows C1 to C4
+from a second reading of the plan, after the first sign-off, and rows R16 to
+R18 from a reading of the changed batch swap against the specification and
+the interface document. Rows C1 to C4
 are the counterexamples of the batch swap models, and T1 was found by the
 testbench.
 
@@ -93,6 +95,21 @@ testbench.
      - serious
      - The top sends a close before a ``new_state`` triangle, and a ``FLUSH``, at once in a word without a triangle while the slot is held, and a partition takes such a word at the head during a walk (Batch swap, rules 1 and 6). The decision cycle is defined in the interface document, section Rate and close decision.
      - Bench run ``hold_close``: 10 cycles on every link for ``new_state`` during a hold (15 from its handshake), ``FLUSH`` during a hold, and a flush triangle behind a hold. On the design before the fix the run fails with 73, 61 and 59 cycles.
+   * - R16
+     - Partition 0 with its link ready. Buffer X replays batch A with 8 picks left, and buffer Y holds the closed batch Z of 100 one-bin triangles. Batch B, a triangle over 8 local bins and then a one-bin triangle, is whole in the input FIFO. B is appended to Y because X holds 8 primitives not yet picked. The first triangle walks for 8 cycles, replay reaches Y as A ends, and rule 9 holds the second triangle back for all 100 picks of Z, so the credits stop the top and the link idles between Z and B.
+     - serious
+     - An append under the second condition of Batch swap, rule 4 needs more primitives not yet picked in the other buffer than the walk bound of the input FIFO (bin rows times column groups of 8 for each stored triangle, 1 for any other word), so the batch's last triangle is written before replay leaves the other buffer. The reference model checks the bound against the walk of every box in every partition.
+     - Bench run ``append_walk``: B in both orders behind Z while X has about 1 to 22 picks left, with the binning cycles held to the two-buffer bound and replay idle cycles of 0. Before the fix the case with 8 picks left took 360 cycles against a bound of 306, with 9 idle cycles and the writer held for 100; after it, 263 cycles and none. Every shape of ``short_batches`` kept its cycle count.
+   * - R17
+     - Batches A and B replayed back to back from one buffer. A lookup of the sequence number and the first slice at the pick gives B's first word A's first slice, and one at the link gives A's last word B's sequence number. The specification did not name the stage.
+     - minor
+     - Both are looked up in the cycle that presents the record address to the macro, when the oldest batch not yet released is the record's own (Batch swap, rule 7). The RTL already did so.
+     - Bench run ``appends`` requires on every link of its group that the batch appended behind another starts in the cycle after that batch's last word, and the scoreboard compares every field of both words. On a design that looks both up at the pick, 10 of the 12 sign-off runs fail, ``appends`` first with sequence 1 and index 64 where 2 and 0 are due. ``make bench-probes`` counts such joins in one buffer.
+   * - R18
+     - The Floorplan section derived both outlines from the estimate of about 100 x 131 um, a 564 um top and a west strip of at most 11.2 um, which no longer describe the frozen design.
+     - minor
+     - The section gives the frozen outlines, 101.898 x 131.760 um and 567.000 x 283.500 um, and the keep-out, with their derivation from the netlist at RTL freeze, and keeps the estimate only as their origin. The partition's core stays fixed when a later change moves the netlist.
+     - The locked goals on die area at both levels, and the partition's floorplan check, which asks for the frozen core.
    * - C1
      - A partition waiting for a free buffer holds two triangles of the next batch in its input FIFO, the second in a lower bin and closing the batch. Taking the close as the word enters the FIFO starts replay before the second triangle is written, and its primitive is lost.
      - serious

@@ -211,3 +211,43 @@ runs-pictures`` from the layout of commit 0830017.
      -
      -
      - ``mutants.rst``
+   * - P6
+     - binner_partition, 274705a (append condition)
+     - routed; the core followed the larger netlist and the die grew to 102.438 um, past the outline goal, so the core was frozen and the top's run stopped
+     - +35.8 ps
+     - 0
+     - +12.2 ps fast
+     - 0
+     - 0
+     - 13,497
+     - ``append-walk.rst``
+   * - P7
+     - binner_partition, c94ec5b (frozen core)
+     - routed, 23,436 cells, 5,024 hold buffers
+     - +61.9 ps
+     - 0
+     - +11.5 ps fast
+     - 0
+     - 0
+     - 13,426
+     - ``append-walk.rst``
+   * - P8
+     - binner_partition, cdb2abe (chains in leaf order); sign-off timing, layout, power and goals checks
+     - routed, 20,569 cells, 2,061 hold buffers; sign-off checks passed but record
+     - +53.0 ps; +117.8 ps by sign-off
+     - 0
+     - +10.2 ps fast; +15.9 ps by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``hold-buffers.rst``, ``append-walk.rst``
+   * - T10
+     - binner, cdb2abe; sign-off timing, layout and power checks
+     - routed; sign-off checks passed but record and goals (no bench in that run)
+     - +16.1 ps; +18.6 ps by sign-off
+     - 0
+     - +9.4 ps fast; +9.0 ps by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``append-walk.rst``

@@ -5,9 +5,16 @@ The RTL was first frozen at commit 388308a, the last change that a report
 called for (the double-close fault found by the testbench and the pop path
 found by the partition's placement). It was opened again for two cases of
 the second review of the plan, the close behind an issue hold (commit
-699bd75) and the short batches (commit 0830017), and is frozen at 0830017.
-The outlines below follow from that RTL and replace those of 388308a, which
-are kept in the table at the end.
+699bd75) and the short batches (commit 0830017), and frozen at 0830017. The
+outlines below follow from that RTL and replace those of 388308a, which are
+kept in the table at the end.
+
+It was opened once more for the append condition of Batch swap, rule 4
+(commit 274705a), after a review of the batch swap showed an appended batch
+held behind a whole replay, and is frozen there. That change kept the
+outlines. The partition then synthesized to 16,648 cells, which fill the
+frozen core to 53.42% by the floorplan's count, within the 55% that the
+Floorplan section of the specification allows before the outline is opened.
 
 Partition outline
 -----------------
