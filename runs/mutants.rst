@@ -67,21 +67,6 @@ the four closing tests with ``close_behind_queue``  8,340   9,922
    * - partition 102
      - the fit test of the word in the input register passes every stored triangle
      - caught by ``appends``: the late triangle of index 195 appears on link 0 in the batch before it, as index 3
-   * - top 7
-     - a read of another offset also reloads ``COVERAGE_HI``
-     - argued: the reload differs only once the coverage sum passes 2^32, about 8.4 million screen-wide triangles
-   * - top 15
-     - one comparison of the partial column count (phase 7, row 1) stuck
-     - argued: that phase's count drops but never below the largest count of the other phases, so K never changes, as an enumeration of every row and column remainder shows
-   * - top 26
-     - a slice flag takes its hit value during a buffer release
-     - argued: the batches of one buffer never share a slice, because an append starts after the last batch and the fit test keeps it below slice 4, and a freed buffer is taken at the earliest in the cycle after the release, with its first flag set a cycle after that
-   * - partition 12
-     - the clock of output FIFO entry 3 inverted
-     - argued: the entry is written half a cycle early, and no entry is ever read in the cycle it is written
-   * - partition 27
-     - replay's idle term reduced to the record-valid test
-     - argued: while any dropped term is set, a batch is not yet released and its buffer is not free, so the partition's ``idle`` is low anyway
 
 The six catches were seen on scratch copies of the RTL with each mutant
 written in by hand, and not on the command's mutated netlists. Copies with the
@@ -90,12 +75,81 @@ sign-off runs from registers started at zeros and at all ones, and only the
 runs named above failed. A further copy that picks the partition and FIFO
 entry at run time showed the same catches in all eight partitions, and for 96
 and 104 in all 64 FIFO entries. The unmodified RTL passes every run from
-zeros, all ones and two random starts. The sign-off command has not been rerun
-on this bench, so the figures above are those of 70b55f3.
+zeros, all ones and two random starts.
 
 The catch of 98 rests on the counts that the reset leaves behind, about 36 in
 buffer 1 and none in buffer 0. Counts of -1, 0 and 1 in buffer 0, which cover
 the starts from zeros and from all ones, were all caught, but from random
 starts the mutant survived every try, because a random count there lets the
-append through. The other five were argued from the RTL and the swap rules and
-not proved. The command's own proof of 15 did not finish in its time.
+append through.
+
+Survivors that no test sees
+---------------------------
+
+The mutant check was rerun on a copy of commit 3c1637b, whose RTL and bench
+are those of ac32320. It caught 27 of 30 and 20 of 20 control mutants at the
+top, and 28 of 30 and 20 of 20 at the partition. The command proved one more
+mutant equal at each level and set one aside at the top, a clock gate's test
+pin stuck at 0, which shows only in scan mode. Five survived, three at the top
+and two at the partition::
+
+   7,all,survived,,"rtl/axi_regs.sv:308: u_axi_regs.read_word[5] stuck at 0 in 'read_word == COVERAGE_LO', in the logic of u_axi_regs.coverage_hi (Yosys's $eq, pin A, bit 5 of 10)"
+   15,all,survived,,"rtl/coverage.sv:42: u_bbox.out_width[2] stuck at 0 in 'offset < columns', in the logic of u_coverage.most_bins_less_one (Yosys's $lt, pin B, bit 2 of 3)"
+   26,all,survived,,"rtl/slice_flags.sv:37: u_partition_6.u_flags.g_buffer[0].g_bin[40].g_slice[3].hit stuck at 0 in 'flag <= hit;', in the logic of u_partition_6.u_flags.g_buffer[0].g_bin[40].g_slice[3].flag"
+   12,all,survived,,rtl/clock_gate.sv:8: u_replay.u_queue.g_entry[0].u_gate.clk inverted at pin CLK of u_link.g_entry[3].u_gate.u_icg
+   27,all,survived,,"rtl/replay.sv:301: '!remaining_valid && !read_valid && !data_valid && queue_empty && !pick_busy && !index_valid' stuck at 1 in '!remaining_valid && !read_valid && !data_valid && queue_empty && !pick_busy && !index_valid && !record_valid', in the logic of u_replay.idle"
+
+Mutants 15, 26 and 27 were written by hand into scratch copies of the RTL and
+put to an equivalence proof. A proof compares the synthesized netlist of the
+mutated copy with the reference of the unchanged RTL, by the steps of ``make
+equiv-partition`` (``EQUIV_REF``, ``EQUIV_PREPARE`` and ``EQUIV_RUN`` in
+``tools/tools.mk``). Top 15 was proved at the unit ``coverage`` with
+``reset_n`` held low for three cycles. 26 and 27 were run at
+``binner_partition`` with the recipe's reset, scan and port settings. All but
+the first proof of 27 let the starting values of the registers without a reset
+be chosen after the reset, which is a weaker claim than the recipe's. A proof
+that ends without an answer counts as failed. The same job on a copy of
+``coverage`` with bit 2 stuck in the comparison of phase 1, row 0, which does
+change K, reported the designs different.
+
+Where no proof held, the reason was checked in the simulator against the
+twelve sign-off runs, on a scratch copy of the bench. Counters inside the
+partitions count the cycles in which the case that a mutant changes was met,
+and, so that a count of 0 means something, the cycles in which it was nearly
+met. For 12 the link ports of the mutated copy were traced in every cycle and
+compared with those of the unmodified RTL. The comparison flagged a log in
+which one valid word had been altered by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Outcome
+   * - top 7
+     - a read of word 0x027 (address 0x09C) also reloads ``COVERAGE_HI``
+     - argued: the reload copies bits 47:32 of the coverage sum, which stay 0 until the sum passes 2^32, about 8.4 million screen-wide triangles. The difference can be reached, so no proof can hold, and no bench run comes near that length
+   * - top 15
+     - bit 2 of the column remainder stuck at 0 in the comparison of phase 7, row 1 of the partial column count
+     - proved equal at the unit ``coverage`` in 3 s. With the bit stuck the comparison (4 below the remainder) is never true, and that phase's count then never falls below the largest count of the other phases
+   * - top 26
+     - a release clears the flag of partition 6, buffer 0, bin 40, slice 3 to 0 instead of to its hit
+     - argued: the batches of one buffer never share a slice, because an append starts after the last batch and the fit test keeps it below slice 4, and a freed buffer is taken at the earliest in the cycle after the release, with its first flag set a cycle after that (specification, section Batch swap, rule 8). Two proofs over the partition ended without an answer when their budgets ran out, after 1,406 s and 2,131 s. In the twelve runs none of 95,290 flag sets met a release of its own buffer and slice, while 48 met a release of another slice of the same buffer and 2,976 one of the other buffer
+   * - partition 12
+     - the clock pin of the clock gate of output FIFO entry 3 inverted
+     - argued: the entry is written at the falling edge, half a cycle early. The rising edge at which the unmodified entry is written can load entry 3 into the link register only when the FIFO is empty, because the reservations never let a word be written over an unread one, and ``rast_valid`` then stays low. Only the data of an idle link changes, which the interface leaves open. In the twelve runs ``rast_data`` differed in 2,654 link cycles, each with ``rast_valid`` low, and never while valid
+   * - partition 27
+     - replay's idle term reduced to the record-valid test
+     - argued: while any dropped term is set, a batch is not yet released and its buffer is not free, so the partition's ``idle`` is low anyway. Three proofs over the partition ended without an answer when their budgets ran out, after 1,137 s, 1,420 s and 2,125 s. In the twelve runs the dropped terms were set in 57,521 partition cycles and the partition's other idle terms all held in 233,883, never in the same cycle
+
+No test was added. The cases that 26 and 27 change never arose in the runs, 12
+changes only the data of an idle link, for which a test has no value to
+expect, and 7 needs the 2^32 bins. No proof was run for 7, whose difference
+can be reached. For 12 a proof at ``binner_partition`` was tried with
+``rast_data`` forced to 0 while ``rast_valid`` is low, in both copies. It
+reported the designs different, in a trace where the mutated copy raises
+``rast_valid`` within two cycles of the reset's release with nothing pushed,
+in half-cycle frames that the checker marks as races. That trace was not
+replayed in the simulator, so the attempt counts as failed and gives no
+evidence either way. The counts come from scratch copies and were not taken by
+the sign-off command.
