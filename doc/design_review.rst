@@ -7,7 +7,7 @@ Each finding below has its failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R12 to R15 come
 from a second reading of the plan, after the first sign-off, and rows R16 to
 R18 from a reading of the changed batch swap against the specification and
-the interface document. Rows C1 to C4
+the interface document. Rows C1 to C5
 are the counterexamples of the batch swap models, and T1 was found by the
 testbench.
 
@@ -130,6 +130,11 @@ testbench.
      - serious
      - The writer holds a stored triangle back in any cycle that picks from its buffer (Batch swap, rule 9).
      - Pipeline model, ``make counterexamples`` reproduces the failure. ``make bench-probes`` asserts in every partition that no record macro is read and written in one cycle, and covers the hold (245 times over the sign-off list); the assertion fails with the hold removed.
+   * - C5
+     - Batches 0 and 1 each hold one triangle over two bins, one in each buffer, and batch 2, a triangle over two bins and a one-bin triangle, arrives whole while both buffers hold 2 primitives not yet picked. The old condition appends it behind batch 1 by the other buffer's count. Batch 0's picks end as the first triangle's walk ends, so batch 1's first pick meets the pop of the second triangle, and rule 9 holds it for the replay of batch 1.
+     - serious
+     - The other buffer must hold more primitives not yet picked than the walk bound of the input FIFO (Batch swap, rule 4). This is the pipeline model's form of R16, with the limits scaled to three slices.
+     - Pipeline model with primitive counts, ``make counterexamples`` reproduces the failure with the old condition (``APPEND_BY_COUNT``). Bench run ``append_walk`` (R16).
    * - T1
      - A triangle with ``new_state`` and a close-after (``flush``, the last slot or the spent budget) closes the open batch and its own batch at one edge, so both buffers are closed. Replay took buffer 0 first whenever it was closed, and when buffer 0 held the newer batch, its words overtook the older batch's on the link.
      - serious

@@ -487,9 +487,10 @@ Two Murphi models checked the batch swap before its RTL was written, for
 ownership of the buffers, data, order and progress. One follows the messages
 between the top and a partition, and one follows the partition pipeline cycle
 by cycle. The appended batches of rules 4 and 9 were added to both models
-while their RTL was written. Their sizes, what they leave out, their run
+while their RTL was written, and the pipeline model later took triangles over
+several bins in appended batches and the primitive counts of rule 4. Their sizes, what they leave out, their run
 times and state counts are recorded with them under the title Batch swap
-models. They gave the rules of the section Batch swap and four
+models. They gave the rules of the section Batch swap and five
 counterexamples:
 
 * a close taken when its word enters the input FIFO lets replay pass bins
@@ -500,6 +501,9 @@ counterexamples:
   bin's write and can return an earlier batch's mask (rule 6)
 * a triangle appended to a buffer in the cycle that picks from it meets the
   pick's record read on the single-port macro (rule 9)
+* an append allowed by a fixed count in the other buffer lets the walk of a
+  triangle over several bins run into the replay of the appended buffer, and
+  rule 9 then holds the next triangle for every pick there (rule 4)
 
 Each is a testbench case or a testbench assertion.
 

@@ -2,7 +2,9 @@
 
 -- The file holds two local bins and three batches, so that a batch is
 -- appended or a buffer filled again. make model also runs three bins and two
--- batches, for walks of three bins behind the start of replay.
+-- batches, for walks of three bins behind the start of replay, and three
+-- slices with the primitive counts of the append condition, so that a batch
+-- of two triangles is appended.
 
 -- Every slice holds one index, so a record address is a slice number and
 -- each mask slice is one bit. That bit is set by the slice's first write
@@ -30,6 +32,20 @@ const
   -- to reproduce the fourth counterexample
   SKIP_RECORD_BUSY: false;
 
+  -- true leaves the primitive counts of the append condition to a free
+  -- choice, false takes them from the count registers
+  APPEND_FREE: true;
+
+  -- append limits, scaled from 3 and 8 so that the batch ahead in a buffer
+  -- of three slices can hold more than NEWER_LIMIT primitives
+  NEWER_LIMIT: 1;
+  OLDER_LIMIT: 2;
+
+  -- true appends while the other buffer holds OLDER_LIMIT primitives or
+  -- more, instead of more than the walk bound of the input FIFO; kept to
+  -- reproduce the fifth counterexample
+  APPEND_BY_COUNT: false;
+
 type
   bin_t: 0..BINS-1;
   index_t: 0..DEPTH-1;
@@ -50,6 +66,9 @@ type
   list_level_t: 0..LIST_DEPTH;
   bin_set_t: 0..(1 << BINS) - 1;
   hold_t: 0..BINS;
+  primitives_t: 0..SLICES * BINS;
+  bound_t: 0..(FIFO_DEPTH + 1) * BINS;
+  wait_t: 0..NEWER_LIMIT + 2;
 
   input_t: enum { NONE, TRIANGLE, COMMAND };
 
@@ -142,6 +161,9 @@ var
   record_write: boolean;
   record_write_batch: seq_t;
 
+  -- primitives written and not yet picked
+  primitives: array[buf_t] of primitives_t;
+
   -- buffers, and closed batches in close order from the oldest held
   held: array[buf_t] of held_t;
   top: array[buf_t] of top_t;
@@ -155,6 +177,8 @@ var
   -- for the checks only
   owner: array[buf_t] of array[slice_t] of seq_t;
   read_issued: array[buf_t] of array[bin_t] of array[slice_t] of boolean;
+  fill_few: boolean;
+  waits: wait_t;
 
   -- replay
   select_valid: boolean;
@@ -202,6 +226,19 @@ begin
   return n;
 end;
 
+function set_size_of(w: word_t): hold_t;
+var
+  n: hold_t;
+begin
+  n := 0;
+  for l: bin_t do
+    if w.bins[l] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function before(s1: batch_t; l1: bin_t; i1: index_t; s2: batch_t; l2: bin_t; i2: index_t): boolean;
 begin
   return s1 < s2 | (s1 = s2 & (l1 < l2 | (l1 = l2 & i1 < i2)));
@@ -220,11 +257,30 @@ begin
     & list_level = 0 & forall b: buf_t do held[b] = 0 end;
 end;
 
--- The count thresholds of the append condition are a free choice, offered
--- only in cycles in which the registered part of the condition holds.
+-- With APPEND_FREE the primitive counts of the append condition are a free
+-- choice, offered only in cycles in which the registered part of the
+-- condition holds.
 function append_open(): boolean;
 begin
   return !fill_valid & held[0] != 0 & held[1] != 0 & top[newer] < SLICES;
+end;
+
+-- A stored triangle walks one cycle a local bin, and a word that stores
+-- nothing leaves the head in one cycle. The model takes the bins covered as
+-- the triangle's bound, the least that rows times column groups can give.
+-- The word in the input register is left out, as in the RTL, because it is
+-- the last word of the batch or comes after it.
+function walk_bound(): bound_t;
+var
+  n: bound_t;
+begin
+  n := 0;
+  for k: slot_t do
+    if k < level then
+      n := n + (fifo[k].triangle ? set_size_of(fifo[k]) : 1);
+    end;
+  end;
+  return n;
 end;
 
 function batches_in(b: buf_t): list_level_t;
@@ -280,6 +336,9 @@ begin
   undefine walk_bins;
   record_write := false;
   undefine record_write_batch;
+  for b: buf_t do
+    primitives[b] := 0;
+  end;
 
   for b: buf_t do
     held[b] := 0;
@@ -289,6 +348,8 @@ begin
     end;
   end;
   newer := 0;
+  undefine fill_few;
+  waits := 0;
   undefine list;
   list_level := 0;
   selected := 0;
@@ -341,12 +402,14 @@ begin
     list_level := list_level + 1;
     top[fill] := fill_last + 1;
     fill_valid := false;
+    undefine fill_few;
     undefine fill;
     undefine fill_base;
     undefine fill_last;
     undefine fill_seq;
   end;
   open_seq := open_seq + 1;
+  waits := 0;
 end;
 
 -- the oldest held batch leaves the list, and the flags of its slices clear
@@ -562,6 +625,9 @@ var
   old_held: array[buf_t] of held_t;
   old_top: array[buf_t] of top_t;
   old_newer: buf_t;
+  old_primitives: array[buf_t] of primitives_t;
+  few: boolean;
+  counted: boolean;
   record_read: boolean;
   record_read_buf: buf_t;
 begin
@@ -570,6 +636,7 @@ begin
   old_held := held;
   old_top := top;
   old_newer := newer;
+  old_primitives := primitives;
   record_read := index_valid;
   if index_valid then
     record_read_buf := index_reg.tag;
@@ -719,6 +786,16 @@ begin
     end;
   end;
 
+  -- primitive counts of the append condition
+  few := old_primitives[old_newer] <= NEWER_LIMIT;
+  if APPEND_FREE then
+    counted := append_allowed;
+  elsif APPEND_BY_COUNT then
+    counted := few | old_primitives[1 - old_newer] >= OLDER_LIMIT;
+  else
+    counted := few | old_primitives[1 - old_newer] > walk_bound();
+  end;
+
   -- top: next word on the spine, a close-only word during a hold too
   send_word := false;
   if hold > 0 then
@@ -848,6 +925,10 @@ begin
     next_pick.batch := working.batch;
     index_valid := true;
     index_reg := next_pick;
+    if primitives[pick_buf] = 0 then
+      error "pick from a buffer that counts no primitive";
+    end;
+    primitives[pick_buf] := primitives[pick_buf] - 1;
     working.bits[pick_address] := false;
     working.first := false;
     if last_in_bin then
@@ -951,6 +1032,7 @@ begin
       error "mask write to a released slice";
     end;
     flag[write_buf][write_bin][write_address] := true;
+    primitives[write_buf] := primitives[write_buf] + 1;
     walk_bins[write_bin] := false;
     if forall l: bin_t do !walk_bins[l] end then
       walking := false;
@@ -990,7 +1072,7 @@ begin
       end;
     end;
     append := !free_found & !old_fill_valid & old_held[old_newer] != 0
-      & old_top[old_newer] < SLICES & append_allowed & complete & fits;
+      & old_top[old_newer] < SLICES & counted & complete & fits;
     room := fill_valid | free_found | append;
     if fill_valid then
       target_buf := fill;
@@ -1012,10 +1094,29 @@ begin
     end;
     take_word := !head.triangle | (room & (!record_busy | SKIP_RECORD_BUSY));
 
+    -- Each hold costs one pick of a batch ahead in the buffer. Holds are
+    -- allowed only after an append made for the newer buffer's count, for
+    -- at most its NEWER_LIMIT primitives and the bin that the last walk
+    -- selected at the append.
+    if !APPEND_FREE & head.triangle & room & record_busy then
+      if !(fill_valid ? fill_few : few) then
+        error "writer held by the replay of a batch ahead in its buffer";
+      end;
+      waits := waits + 1;
+      if waits > NEWER_LIMIT + 1 then
+        error "writer held longer than the last primitives of its buffer";
+      end;
+    end;
+
     if take_word then
       if head.triangle then
         if !fill_valid then
           cover "a batch appended behind another" append;
+          cover "a batch appended behind a short replay" append & few;
+          cover "a batch appended behind a long replay" append & !few;
+          if append & !APPEND_FREE then
+            fill_few := few;
+          end;
           fill_valid := true;
           fill := target_buf;
           fill_base := target_base;
@@ -1089,7 +1190,7 @@ ruleset own_set: bin_set_t; new_state: boolean; flush: boolean; ready: boolean;
         append_allowed: boolean do
   rule "cycle with a triangle"
     top_seq < BATCHES & hold = 0 & (!new_state | top_count > 0)
-    & (ready | link_valid) & (!append_allowed | append_open())
+    & (ready | link_valid) & (!append_allowed | (APPEND_FREE & append_open()))
   ==>
   begin
     cycle(TRIANGLE, own_set, new_state, flush, ready, append_allowed);
@@ -1099,14 +1200,14 @@ end;
 ruleset ready: boolean; append_allowed: boolean do
   rule "cycle with a flush command"
     top_seq < BATCHES & top_count > 0
-    & (ready | link_valid) & (!append_allowed | append_open())
+    & (ready | link_valid) & (!append_allowed | (APPEND_FREE & append_open()))
   ==>
   begin
     cycle(COMMAND, 0, false, false, ready, append_allowed);
   end;
 
   rule "cycle without input"
-    (ready | link_valid) & (!append_allowed | append_open())
+    (ready | link_valid) & (!append_allowed | (APPEND_FREE & append_open()))
   ==>
   begin
     cycle(NONE, 0, false, false, ready, append_allowed);
@@ -1126,6 +1227,9 @@ begin
         end;
       end;
     end;
+  end;
+  if exists b: buf_t do primitives[b] != 0 end then
+    error "primitive count left at the end of a run";
   end;
   reset_all();
 end;
