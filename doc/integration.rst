@@ -7,13 +7,13 @@ page gives what the chip needs to place, feed, clock, reset and test it
 beyond the views themselves. The ports and registers are described in the
 interface document.
 
-Figures name the run that gave them. Two sources are used: the clean
-``make signoff`` of commit 2f0deec (run C3 in the run table), and the build
-of commit 3c1637b through the layout flow, without a sign-off run, read with
-the scripts named below. Every figure of either source is replaced by that
-of the release run when it is made. The library set, the Vt mix and the
-static drop of each level are in the exit report, which a script writes
-from the release build.
+Figures name the run that gave them. Unless another build is named, they
+come from the whole ``make signoff`` of commit b4c90c2 from a clean
+checkout, which passed sign-off at both levels, and were read from its build
+with the scripts named below. They are replaced by the release run's figures
+when that run is made. The library set, the Vt mix and the static drop of
+each level are in the exit report, which a script writes from the release
+build.
 
 Views
 -----
@@ -23,9 +23,11 @@ models, parasitics and stand-alone constraints are written from the routed top
 (``build/top/final.odb``) and checked against it before ``make handoff`` copies
 them into ``build/handoff/binner/`` and lists them in the manifest. The rules
 are in ``flow/handoff.mk``, which the Makefile includes after the top's rules.
-Every figure below comes from ``make handoff`` on the routed top of commit
-3c1637b. The views, constraints and checks took 95 s from an empty
-``build/top/views``.
+Every figure below comes from ``make handoff`` on the routed top of the build
+of commit cdb2abe, whose DEF, netlist and database are identical to those of
+commit b4c90c2. The views, constraints and checks took 95 s from an empty
+``build/top/views`` on the earlier build of commit 3c1637b, and that time was
+not measured again.
 
 =====================================  =====================================================  =====================================================
 File in ``build/handoff/binner/``      Purpose                                                Made by
@@ -118,10 +120,10 @@ Corner  Reference register                         clk arrival    axi_clk
                                                    (ps)           early/late
                                                                   (ps)
 ======  =========================================  =============  ============
-SS      ``u_axi_regs.coverage_sum[13]`` (clk),     453.0 / 521.4  461.7 / 530.1
+SS      ``u_bbox.box_data[53]`` (clk),             454.4 / 520.9  461.4 / 529.8
         ``u_axi_regs.coverage_hi[10]`` (axi_clk)
-TT      same                                       344.5 / 395.0  337.8 / 386.5
-FF      same                                       283.1 / 323.6  264.9 / 301.7
+TT      same                                       343.9 / 393.6  337.4 / 386.1
+FF      same                                       281.2 / 321.0  264.6 / 301.2
 ======  =========================================  =============  ============
 
 The files hold the layout's arrivals, so they must be regenerated
@@ -149,12 +151,13 @@ any difference beyond the tolerance.
 
 Loading. The abstract, the three models, the three SPEF files and the six
 stand-alone constraint files (the last two on the routed netlist) are read by
-the open timer. Any warning or error fails the check, and none was given. The same session finds every signal pin of the
-abstract on the outline (313 on M4 at the west edge, 648 on M5 at each of the
-north and south edges), the 1,609 signal pins equal to the ports of the routed
-netlist, and each of the 594 VDD and 495 VSS bump points on a pin shape of its
-net. The constraint files are read again in the check sessions below, where
-any warning of the reading stops the session (the expected warning that
+the open timer. Any warning or error while a view is read fails the check, and
+none was given. The same session finds every signal pin of the abstract on
+the outline (313 on M4 at the west edge, 648 on M5 at each of the north and
+south edges), the 1,609 signal pins equal to the ports of the routed netlist,
+and each of the 594 VDD and 495 VSS bump points on a pin shape of its net.
+The constraint files are read again in the check sessions below, where any
+warning of the reading stops the session (the expected warning that
 ``axi_clk`` has no path from ``clk`` aside).
 
 Constraints. The routed top with its SPEF is timed once with the sign-off
@@ -167,12 +170,12 @@ worst setup and hold slack and the worst setup and hold slack of each of the
 Mode   Corner  Worst setup (ps),        Worst hold (ps),
                sign-off / stand-alone   sign-off / stand-alone
 =====  ======  =======================  =======================
-func   SS      34.183 / 34.179          20.948 / 20.945
-func   TT      227.740 / 227.745        15.364 / 15.366
-func   FF      328.422 / 328.425        8.654 / 8.653
-shift  SS      6121.284 / 6121.281      20.948 / 20.945
-shift  TT      6381.418 / 6381.418      15.364 / 15.366
-shift  FF      6522.513 / 6522.518      8.654 / 8.653
+func   SS      16.115 / 16.113          20.425 / 20.425
+func   TT      228.428 / 228.427        17.867 / 17.868
+func   FF      333.626 / 333.622        9.373 / 9.368
+shift  SS      6126.959 / 6126.957      20.425 / 20.425
+shift  TT      6394.306 / 6394.306      17.867 / 17.868
+shift  FF      6521.495 / 6521.496      9.373 / 9.368
 =====  ======  =======================  =======================
 
 Timing models. Each model is timed in a netlist that holds only the block,
@@ -186,18 +189,18 @@ can differ by a few ps. 5 ps is below the 8 ps hold uncertainty, so a
 difference inside it can't hide a hold fault of the size that uncertainty
 covers.
 
-======  ==========================  ==========================
-Corner  Largest setup difference    Largest hold difference
-======  ==========================  ==========================
-SS      -2.563 ps (``scan_in[4]``)  +2.133 ps (``scan_in[4]``)
-TT      -2.310 ps (``scan_in[4]``)  +2.343 ps (``scan_in[4]``)
-FF      -2.385 ps (``scan_in[6]``)  +2.065 ps (``scan_in[6]``)
-======  ==========================  ==========================
+======  ===========================  ==========================
+Corner  Largest setup difference     Largest hold difference
+======  ===========================  ==========================
+SS      -1.589 ps (``scan_in[4]``)   +1.275 ps (``scan_in[4]``)
+TT      -1.504 ps (``scan_in[17]``)  +1.504 ps (``scan_in[0]``)
+FF      -1.751 ps (``scan_in[0]``)   +1.384 ps (``scan_in[0]``)
+======  ===========================  ==========================
 
-The scan outputs differ by up to 1.10 ps and every other port by less than
-0.75 ps. 3,172 port checks were timed at each corner. 21 ports have no timed
-path in either mode: ``scan_en``, which is held by case analysis, and the 20
-AXI inputs that no register reads.
+The scan outputs differ by up to 1.06 ps and every port outside the scan
+chains by less than 0.86 ps. 3,172 port checks were timed at each corner.
+21 ports have no timed path in either mode: ``scan_en``, which is held by
+case analysis, and the 20 AXI inputs that no register reads.
 
 Bad inputs. ``make handoff-checks-bad`` runs as part of ``make handoff`` and
 must see every check fail once.
@@ -206,15 +209,16 @@ must see every check fail once.
 Bad input                                       Failure
 ==============================================  ===================================================
 abstract without its first VDD pin shape        VDD bump point 528.5 19.667 lies on no pin
-SS functional file with the output delay of     ``rast0_data[0]`` setup slack 271.667 ps against
-raster links 0, 1 and 4 longer by 1 ps          272.663 ps, and every other port of those links
-slow model timed at the fast corner, as a       ``axi_rst_n`` hold slack -165.631 ps against
-session with several corners would write it     8.653 ps, and most other ports
+SS functional file with the output delay of     ``rast0_data[0]`` setup slack 286.731 ps against
+raster links 0, 1 and 4 longer by 1 ps          287.727 ps, and 482 other outputs of those links
+slow model timed at the fast corner, as a       ``axi_rst_n`` hold slack -163.841 ps against
+session with several corners would write it     9.368 ps, and 3,166 other port checks
 ==============================================  ===================================================
 
-A model written from the constraints with the port drivers came out identical
-to the one without them at the typical corner, so that hazard did not show in
-this run. The views are still written without the drivers.
+On the build of commit 3c1637b a model written from the constraints with the
+port drivers came out identical to the one without them at the typical corner,
+so that hazard did not show. This was not tried again on the current layout,
+and the views are still written without the drivers.
 
 Not checked
 ~~~~~~~~~~~
@@ -259,8 +263,8 @@ Signal pins stand on three edges and none on the east edge. The west pins
 are on M4 at a 0.432 um pitch and are listed north to south. Each raster
 link is on M5 at a 0.576 um pitch, directly over (north row) or under (south
 row) the partition that drives it, and is listed west to east. The table was
-read from the routed top of the build of commit 3c1637b by
-``checks/pin_order.py``.
+read by ``checks/pin_order.py`` from the routed top of the whole
+``make signoff`` of commit b4c90c2.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +326,10 @@ and a third of the bump above and below it.
 The chip's bump plan must feed the mesh at least that densely for the
 block's share of the drop (2.0% at the top and 1.0% inside a partition) to
 hold. The block's power on the workload was measured by the sign-off
-command in C3, at 850 MHz at the typical corner (0.70 V, 25 C). The current
-is that power over 0.70 V, and VSS returns what VDD supplies.
+command in the whole ``make signoff`` of commit b4c90c2, at 850 MHz at the
+typical corner (0.70 V, 25 C). The top's figure counts each partition with
+the power of the partition's own sign-off run. The current is the power over
+0.70 V, and VSS returns what VDD supplies.
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +341,14 @@ is that power over 0.70 V, and VSS returns what VDD supplies.
      - 34.3 mW
      - 49.0 mA
    * - the top's own logic
-     - 6.0 mW
-     - 8.6 mA
+     - 5.9 mW
+     - 8.5 mA
    * - the block
-     - 280.6 mW
-     - 400.9 mA, on average 6.1 mA a VDD bump and 7.3 mA a VSS bump
+     - 280.5 mW
+     - 400.7 mA, on average 6.1 mA a VDD bump and 7.3 mA a VSS bump
 
-In C3 the worst drop was 0.589% inside a partition and 1.577% at the top,
-2.166% in all against 3%.
+In that run the worst drop was 0.639% inside a partition (on VDD, 4.5 mV)
+and 1.576% at the top (on VSS, 11.0 mV), 2.22% in all against 3%.
 
 Clocks
 ------
@@ -367,21 +373,21 @@ the mean is taken over the midpoints.
      - Typical corner
      - Fast corner
    * - ``clk``, the top's 1,862 flip-flops
-     - 447.1 to 522.3, mean 485.8
-     - 338.3 to 395.7, mean 367.9
-     - 276.4 to 324.3, mean 301.4
-   * - ``clk``, the partitions' 36,064 flip-flops
-     - 458.9 to 579.3, mean 516.7
-     - 335.8 to 426.4, mean 379.0
-     - 265.8 to 343.2, mean 301.7
+     - 448.2 to 533.8, mean 491.8
+     - 346.0 to 409.2, mean 374.4
+     - 284.1 to 338.0, mean 307.5
+   * - ``clk``, the partitions' 36,152 flip-flops
+     - 460.6 to 573.2, mean 518.0
+     - 339.3 to 425.3, mean 383.2
+     - 271.5 to 344.7, mean 307.6
    * - ``clk``, 48 SRAM clock pins
-     - 481.7 to 605.3, mean 545.4
-     - 352.8 to 443.9, mean 397.8
-     - 279.9 to 355.2, mean 315.0
+     - 489.0 to 608.2, mean 550.4
+     - 363.1 to 443.4, mean 404.7
+     - 291.8 to 354.2, mean 322.5
    * - ``axi_clk``, the top's 77 flip-flops
-     - 461.2 to 530.5, mean 495.8
-     - 337.1 to 386.8, mean 362.0
-     - 264.2 to 301.9, mean 283.1
+     - 458.4 to 527.4, mean 492.8
+     - 335.2 to 384.6, mean 359.8
+     - 262.7 to 300.3, mean 281.5
 
 .. list-table:: Worst slack between the two clocks (ps)
    :header-rows: 1
@@ -392,34 +398,33 @@ the mean is taken over the midpoints.
      - Fast corner
      - Limits
    * - ``clk`` to ``axi_clk``, setup
-     - 338.6
-     - 587.8
-     - 721.8
+     - 472.0
+     - 673.6
+     - 749.8
      - ``axi_clk`` early
    * - ``clk`` to ``axi_clk``, hold
-     - 51.9
-     - 40.4
+     - 59.1
+     - 46.5
      - 38.3
      - ``axi_clk`` late
    * - ``axi_clk`` to ``clk``, setup
-     - 54.9
-     - 404.4
-     - 599.1
+     - 72.6
+     - 412.6
+     - 599.4
      - ``axi_clk`` late
    * - ``axi_clk`` to ``clk``, hold
-     - 168.6
-     - 94.9
-     - 48.0
+     - 168.8
+     - 87.5
+     - 39.9
      - ``axi_clk`` early
 
 The rising edge of ``axi_clk`` may therefore lag that of ``clk`` by at most
-38 ps and lead it by at most 48 ps at the block's pins, beyond the 35 ps
-setup and 8 ps hold uncertainty that the slack already holds. Both tables
-were made by ``checks/clock_insertion.tcl`` on the routed netlists of the
-build of commit 3c1637b, timed flat with the flow's extracted parasitics of
-the top at every corner and the partition's parasitics of each corner. They
-are replaced by the same script's figures on the release run's sign-off
-parasitics.
+38 ps and lead it by at most 39 ps at the block's pins, beyond the 35 ps
+setup and 8 ps hold uncertainty that the slack already holds. Both limits
+are set by hold at the fast corner. Both tables were made by
+``checks/clock_insertion.tcl`` on the final netlists of the whole
+``make signoff`` of commit b4c90c2, timed flat with the sign-off parasitics
+of the top and of the partition at each corner.
 
 Resets
 ------
@@ -520,19 +525,24 @@ chain mixes the two clocks, so there is no lockup latch.
      - ``axi_clk``
      - 77
      - the complement
-   * - 4 + 4p to 7 + 4p, for p = 0 to 7
+   * - 4 + 4p, for p = 0 to 7
      - partition p
      - ``clk``
-     - 1,127
+     - 1,129
      - the complement
+   * - 5 + 4p to 7 + 4p, for p = 0 to 7
+     - partition p
+     - ``clk``
+     - 1,130
+     - the data shifted in
 
 ASAP7's scan flip-flops have only an inverted output, so a chain inverts
 the data at each stage and at each inverter that repair left on it. The
 last column gives what an odd or even count of inversions makes of the data.
-The longest chain takes 1,127 shift cycles, 11.27 us at 100 MHz. The lengths
-and inversions were traced in the netlists of the build of commit 3c1637b by
-``checks/scan_chains.py``, and match those that the shift simulation of C3
-pushed through every chain.
+The longest chain takes 1,130 shift cycles, 11.30 us at 100 MHz. The lengths
+and inversions were traced by ``checks/scan_chains.py`` in the final netlists
+of the whole ``make signoff`` of commit b4c90c2, and match those that the
+shift simulation of that run pushed through every chain.
 
 Estimates
 ---------
