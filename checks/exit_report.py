@@ -177,7 +177,7 @@ def library_set(build):
         raise Missing(f"the kit holds flavours {sorted(set(timed) | set(drawn))}, not RVT and LVT alone")
     slvt_views = int(summary["SLVT views removed"])
     cells = [("SLVT", summary["SLVT cells removed"], "none", f"removed, with its {slvt_views} views"),
-             ("SRAM-Vt", "", "none",
+             ("SRAM-Vt", "not counted", "none",
               f"removed, with its {int(summary['SLVT and SRAM-Vt views removed']) - slvt_views} views")]
     for flavour in ("RVT", "LVT"):
         cells.append((flavour, str(len(drawn[flavour])), str(len(timed[flavour])), "kept"))
