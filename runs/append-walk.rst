@@ -81,11 +81,19 @@ Results
    * - top by sign-off: setup (SS), hold (FF)
      - +33.5 ps, +8.4 ps
      - +18.6 ps, +9.0 ps
+   * - flat timing over both levels: setup (SS), hold (FF)
+     - +55.2 ps, +7.9 ps
+     - +72.3 ps, +9.0 ps
+   * - static drop: partition, top, sum
+     - 0.59%, 1.58%, 2.17%
+     - 0.64%, 1.58%, 2.22%
 
 The bench figures come from the sign-off command's bench check on both
-RTLs. The sign-off figures after the change come from runs P8 and T10 of
+RTLs. The figures after the change were first read from runs P8 and T10 of
 the run table, which ran the timing, layout, power and goals checks but not
-the whole list. The top's worst setup path moved to the AXI read address
+the whole list, and the whole ``make signoff`` of commit b4c90c2 from a clean
+checkout (run C4) gave the same, with the flat timing and the drops of its
+own checks. The figures before come from run C3. The top's worst setup path moved to the AXI read address
 decode into ``s_axi_rdata``, entirely in the top, which the new partitions do
 not touch, so the lower slack comes from a different placement of the top's
 own logic.
