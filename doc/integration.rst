@@ -10,10 +10,11 @@ interface document.
 Figures name the run that gave them. Unless another build is named, they
 come from the whole ``make signoff`` of commit b4c90c2 from a clean
 checkout, which passed sign-off at both levels, and were read from its build
-with the scripts named below. They are replaced by the release run's figures
-when that run is made. The library set, the Vt mix and the static drop of
-each level are in the exit report, which a script writes from the release
-build.
+with the scripts named below. The release build of commit 4c75537 repeated
+that layout: the DEF and netlists of both levels were equal, and so were the
+figures of both sign-off runs. The library set, the Vt mix and the static
+drop of each level are in the exit report, which a script wrote from the
+release build.
 
 Views
 -----
