@@ -6,7 +6,7 @@ the slow corner unless marked, by the flow's own timing up to routing and by
 the sign-off command where the stage says so. The records named in the last
 column give the paths, the cause and the fix. ``binner.png`` (the routed top)
 and ``binner_partition_place.png`` (the placed partition) are made by ``make
-runs-pictures`` from the layout of commit 0830017.
+runs-pictures`` from the release build of commit 4c75537.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +251,23 @@ runs-pictures`` from the layout of commit 0830017.
      - 0
      - 160,744
      - ``append-walk.rst``
+   * - C4
+     - both, b4c90c2, clean checkout
+     - make signoff: SIGNOFF PASS at both levels (29 and 30 checks), own checks after, in 99.6 minutes
+     - +117.8 ps, +18.6 ps; flat +72.3 ps
+     - 0
+     - +15.9 ps, +9.0 ps fast; flat +9.0 ps
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``append-walk.rst``
+   * - C5
+     - both, 4c75537 (release 1.0), clean checkout
+     - make signoff: SIGNOFF PASS at both levels (29 and 30 checks), own checks after, in 100.9 minutes; signoff run --release at both levels; make handoff
+     - +117.8 ps, +18.6 ps; flat +72.3 ps
+     - 0
+     - +15.9 ps, +9.0 ps fast; flat +9.0 ps
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``release-1.0.rst``
