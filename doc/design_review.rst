@@ -9,7 +9,10 @@ from a second reading of the plan, after the first sign-off, and rows R16 to
 R18 from a reading of the changed batch swap against the specification and
 the interface document. Rows C1 to C5
 are the counterexamples of the batch swap models, and T1 was found by the
-testbench.
+testbench. Rows E1 to E5 come from a reading of the counter clear of release
+1.1 and of the ECO that adds it to the routed top of release 1.0, before the
+ECO was written. The figures of E1 were counted in the routed netlist of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,28 @@ testbench.
      - serious
      - The partition records which buffer was taken last and replays the other one first when both are closed (specification, section Batch swap, rule 2).
      - Bench runs ``close_causes`` seed 1 and ``ready_drops`` seed 2, which failed before the fix, and the case ``double_close`` in ``close_causes``, in both buffer orders. The swap models do not yet cover a double close.
+   * - E1
+     - Synthesis folds the counters' synchronous reset into their data and enable terms, in both polarities. In front of the 434 counter registers stand 385 reset pins on 343 gates, up to four gates before D, 338 of the pins on the active-low reset net and 47 on active-high nets. None of these gates drives anything but counter D pins. Moving every pin to one net, reset and not clear, keeps byte 1 of ``TRIANGLE_COUNT`` from ever stepping. Moving only the active-low pins lets a clear in a cycle with a carry out of byte 0 load bit 8 and the carry flag of byte 1, so the count is not 0 after the clear.
+     - serious
+     - The counters' reset is changed by a method that holds for both polarities. Each reset net that carries such pins gets one gate, an AND with not clear on an active-low net and an OR with clear on an active-high net, and the pins move to the gate's output. The base reset nets that lose sinks are rerouted and re-timed with the new ones.
+     - Equivalence of the ECO netlist with the synthesis of the patched RTL. Bench run ``clear_carry``: a clear in a cycle with a carry out of byte 0, and one with a carry out of byte 1, each followed by an exact first carry.
+   * - E2
+     - With ``CLEAR`` on ``COMMAND`` bit 1, the release 1.0 testbench's write of 0x0000_0002 with strobe 0x1, which does nothing in release 1.0, clears the counters that the bench checks next, and the bench fails. A release 1.0 driver that writes ones to bits 7:1 would lose its counts too.
+     - serious
+     - ``CLEAR`` is bit 8 and needs ``s_axi_wstrb[1]``, so every write that does nothing in release 1.0 does nothing in release 1.1.
+     - The release 1.0 testbench, unchanged, passing on the ECO netlist.
+   * - E3
+     - The rule was first written at the counters: an event in the cycle in which the clear acts is not counted. At the ports it is one cycle off. ``FLUSH`` and ``CLEAR`` in one write with a batch open: the clear acts in cycle t = A + 1, where the write is accepted at the edge that ends cycle A, and the flush's close word leaves the issue register in cycle t + 1 and steps ``BATCH_COUNT`` after the clear, which then reads 1 where the rule gave 0. Every count has a register between its event and its counter.
+     - serious
+     - The rule is stated at the ports and the issue logic (interface document, section Counter clear). Handshakes in cycle t or later, and close decisions and issue cycles in cycle t + 1 or later as that document numbers them, are counted. ``FLUSH`` with ``CLEAR`` leaves ``BATCH_COUNT`` at 1.
+     - Bench run ``clear_edges``: every counted event in the last cycle that is not counted and in the first that is. Bench run ``flush_clear``.
+   * - E4
+     - The top's chains 0 to 2 are clocked by ``clk`` alone and chain 3 by ``axi_clk`` alone. With the ``clk`` copy flop in chain 3, an ``axi_clk`` edge that lags the ``clk`` edge in shift mode by more than that link's hold margin lets the next flop take the new bit in the same shift. Sign-off times the link with no skew between the two clock pins and passes it.
+     - serious
+     - The toggle goes into the ``axi_clk`` chain and the copy into a ``clk`` chain, so no chain mixes the two clocks. The integration notes give the new chain lengths and output polarity.
+     - The scan shift simulation through every chain of the ECO netlist.
+   * - E5
+     - The stand-alone constraints of release 1.0 carry the routed clock arrivals and are checked to 0.05 ps. The toggle joins the ``axi_clk`` tree and incremental routing can move clock wires, so one set of constraints cannot pass on both tops. The integration notes let ``axi_clk`` lag ``clk`` by 38 ps and lead it by 39 ps, limits set by hold slacks of 38.3 and 39.9 ps at the fast corner, and a new path between the toggle and the copy repaired only to 0 ps would fail on a chip within those limits.
+     - serious
+     - The ECO writes its views, stand-alone constraints and their checks into a folder of its own, so the release 1.0 hand-off still builds and checks. The new paths between the clocks hold at least 38.3 ps (``clk`` to ``axi_clk``) and 39.9 ps (``axi_clk`` to ``clk``) at the fast corner, or the limits are measured again and published for release 1.1.
+     - The hand-off checks of both releases, and the table of worst slack between the two clocks in the integration notes, measured again on the ECO netlist.

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Oronsay-BIN is seen by the GPU through four interfaces: the geometry stream from the geometry engine, eight raster links to the raster engines, an AXI4-Lite register port, and the scan port. Every port of the top level ``binner`` is listed below, then the port of the hardened partition ``binner_partition``. Cycle numbers count core clock (``clk``) cycles. A handshake happens in a cycle whose rising edge at the end sees both valid and ready high.
+Oronsay-BIN is seen by the GPU through four interfaces: the geometry stream from the geometry engine, eight raster links to the raster engines, an AXI4-Lite register port, and the scan port. Every port of the top level ``binner`` is listed below, then the port of the hardened partition ``binner_partition``. Cycle numbers count core clock (``clk``) cycles. A handshake happens in a cycle whose rising edge at the end sees both valid and ready high. The document describes release 1.1, which is release 1.0 with the command ``COMMAND.CLEAR`` added (section Counter clear). Release 1.0 has no such command.
 
 Top-level ports
 ---------------
@@ -270,7 +270,7 @@ The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_aw
      - WO
      - ``axi_clk``
      -
-     - [0] ``FLUSH``: writing 1 closes the open batch; reads return 0
+     - [0] ``FLUSH``: writing 1 closes the open batch; [8] ``CLEAR`` (release 1.1 only): writing 1 sets the counters to 0; reads return 0
    * - 0x00C
      - ``STATUS``
      - RO
@@ -316,18 +316,59 @@ The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_aw
 
 ``STATUS`` follows the core's state with a delay of at most two core cycles. ``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap.
 
-Writes to ``BIN_BUDGET`` use ``s_axi_wstrb``. A write to ``COMMAND`` acts when ``s_axi_wstrb[0]`` and ``s_axi_wdata[0]`` are both 1. A write to a read-only register, and an access to any offset not listed, is answered with SLVERR and has no effect; a read of it returns 0. Every other access is answered with OKAY.
+Writes to ``BIN_BUDGET`` use ``s_axi_wstrb``. A write to ``COMMAND`` gives ``FLUSH`` when ``s_axi_wstrb[0]`` and ``s_axi_wdata[0]`` are both 1, and ``CLEAR`` when ``s_axi_wstrb[1]`` and ``s_axi_wdata[8]`` are both 1. Both act when one write gives both. Every other bit of ``COMMAND`` is ignored, and release 1.0 ignores bit 8 as well. A write to a read-only register, and an access to any offset not listed, is answered with SLVERR and has no effect; a read of it returns 0. Every other access is answered with OKAY.
+
+Counter clear
+~~~~~~~~~~~~~
+
+In release 1.1 ``COMMAND.CLEAR`` sets ``TRIANGLE_COUNT``, ``CULLED_COUNT``, ``BATCH_COUNT``, ``PRIMITIVE_COUNT_0`` to ``PRIMITIVE_COUNT_7`` and the 48-bit coverage sum to 0. ``STATUS``, ``BIN_BUDGET`` and the batch sequence number are not changed. Like ``FLUSH``, the command crosses to ``clk`` as a toggle in the ``axi_clk`` domain and its copy in the ``clk`` domain, and the clear acts in the one core cycle in which the two differ.
+
+A ``CLEAR`` write accepted at the rising edge that ends core cycle A acts in cycle t = A + 1. The toggle changes at the acceptance edge, which is also a ``clk`` edge because the rising edges of the two clocks are aligned, and the copy follows at the next ``clk`` edge. The counters take 0 at the edge that ends cycle t. Every count has one register between its event and its counter, so the rule is stated at the ports and at the issue logic:
+
+.. list-table:: Events counted after a clear in cycle t
+   :header-rows: 1
+
+   * - Event
+     - Counters
+     - Counted
+     - Not counted
+   * - handshake on the geometry stream
+     - ``TRIANGLE_COUNT``
+     - cycle t or later
+     - cycle t - 1 or earlier
+   * - handshake on raster link N
+     - ``PRIMITIVE_COUNT_N``
+     - cycle t or later
+     - cycle t - 1 or earlier
+   * - close decision
+     - ``BATCH_COUNT``
+     - cycle t + 1 or later
+     - cycle t or earlier
+   * - issue cycle of a culled triangle
+     - ``CULLED_COUNT``
+     - cycle t + 1 or later
+     - cycle t or earlier
+   * - issue cycle of a stored triangle (its coverage)
+     - coverage sum
+     - cycle t + 1 or later
+     - cycle t or earlier
+
+Close decisions and issue cycles are numbered as in section Rate and close decision, by the cycle in which the word leaves the issue register. The issue logic decides one cycle earlier and registers the decision for the counters at the edge that loads the issue register, so these events are counted from one cycle later than the handshakes. A ``FLUSH`` in the same write as a ``CLEAR`` is decided in cycle A + 2 = t + 1. When that flush closes a batch, ``BATCH_COUNT`` therefore reads 1 after the clear, and 0 when the open batch was empty.
+
+A counter read accepted at a later AXI edge than the ``CLEAR`` write, which includes every read accepted after its write response, returns 0 plus the events counted since the clear acted. A read accepted at the same edge as the write returns the value before the clear. Each counter is built of bytes that carry from flags registered with the count, and the clear resets those flags together with the count, so the first carry out of a byte after a clear is exact, even when the clear acts in a cycle with a carry.
+
+``COVERAGE_HI`` is not cleared. It keeps the bits sampled by the last read of ``COVERAGE_LO`` until the next read of ``COVERAGE_LO``, which samples the sum counted since the clear. The batch sequence number on the raster links goes on counting from its value before the clear, so after a ``CLEAR`` ``BATCH_COUNT`` no longer follows it.
 
 Resets
 ------
 
 Both resets are synchronous and active low. Each is taken through a pipeline of flip-flops in its own domain, so the logic leaves reset up to three cycles of its clock after the reset input is released. No port accepts a transfer while the logic behind it is in reset: ``geom_ready`` is low during a core reset, the AXI ready outputs are low during an AXI reset, and every ``rastN_valid`` is low during a core reset.
 
-A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers: a write of ``COMMAND.FLUSH`` is refused with SLVERR and has no effect, and the registers of the ``clk`` domain read as 0.
+A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers. A write to ``COMMAND`` is refused with SLVERR, and neither ``FLUSH`` nor ``CLEAR`` acts. The registers of the ``clk`` domain read as 0.
 
 An AXI reset alone returns ``BIN_BUDGET`` to 0 (taken by the core at its next batch start) and ``COVERAGE_HI`` to 0, and drops the transaction in flight without a response. Binning and replay go on.
 
-Commands cross from ``axi_clk`` to ``clk`` as a toggle and its core copy. During a core reset the copy takes the toggle's value, and during an AXI reset the toggle takes the copy's value, so a reset of one domain alone never fires a command nor loses one that was answered with OKAY before the reset of the core. A command answered with OKAY just before an AXI reset still acts.
+Commands cross from ``axi_clk`` to ``clk`` as a toggle and its core copy, one pair for ``FLUSH`` and one for ``CLEAR``. During a core reset the copy takes the toggle's value, and during an AXI reset the toggle takes the copy's value, so a reset of one domain alone never fires a command nor loses one that was answered with OKAY before the reset of the core. A command answered with OKAY just before an AXI reset still acts. Both commands follow these rules alike.
 
 Requests that meet
 ------------------
@@ -357,6 +398,26 @@ Requests that meet
      - ``COVERAGE_LO`` and the sampled ``COVERAGE_HI`` come from the same cycle
    * - counters read while the counted event happens
      - the value before or after that event
+   * - ``COMMAND.FLUSH`` and ``COMMAND.CLEAR`` in one write
+     - both act, the clear in cycle t = A + 1 and the flush's close decision in cycle A + 2
+   * - ``COMMAND.FLUSH`` with ``COMMAND.CLEAR`` while a batch is open
+     - the flush's close is counted, and ``BATCH_COUNT`` reads 1
+   * - ``COMMAND.CLEAR`` while events are counted
+     - handshakes in cycle t or later, and close decisions and issue cycles in cycle t + 1 or later, are counted. Earlier ones are not.
+   * - ``COMMAND.CLEAR`` in a cycle in which a counter carries out of a byte
+     - the counter takes 0, and its first carry after the clear is exact
+   * - ``COMMAND.CLEAR`` during a core reset
+     - SLVERR, no clear
+   * - ``COMMAND.CLEAR`` answered with OKAY just before an AXI reset
+     - the clear acts once, and the AXI reset fires no further clear
+   * - a read of ``COVERAGE_HI`` after a ``CLEAR`` and before the next read of ``COVERAGE_LO``
+     - the bits sampled before the clear
+   * - batches closed after a ``CLEAR``
+     - ``BATCH_COUNT`` counts from 0, and the sequence numbers on the links go on from their value before the clear
+   * - a counter read and a ``CLEAR`` write accepted at the same AXI edge
+     - the value before the clear
+   * - a counter read accepted after the write response of a ``CLEAR``
+     - 0 plus the events counted since the clear acted
    * - a partition writing bin l of a batch while replay of that batch reads it
      - replay reads bin l only after the last write of the batch to it, so every primitive of the bin is replayed
    * - a closed batch while an older batch is still replayed

@@ -11,7 +11,10 @@ it replays the one before to its own raster engine. The block is built in
 ASAP7 at 850 MHz with RVT and LVT cells only.
 
 The ports, word formats, registers, close rules and port latencies are given
-in the interface document and are not repeated here.
+in the interface document and are not repeated here. This specification
+describes release 1.1, which is release 1.0 with one more command, the
+counter clear (``COMMAND.CLEAR``). It is added to the routed top of release
+1.0 by an ECO, and the partitions are not changed.
 
 Function
 --------
@@ -115,9 +118,12 @@ reset clears the top's pipeline, the batch sequence, the credit counters, the
 counters and, in every partition, the input FIFO, the buffer states, the
 slice flags and every valid bit of the replay pipeline. The mask and record
 macros are not cleared, because the slice flags hide their contents. The
-configuration registers on ``axi_clk`` keep their values. A command toggle
-and its core copy follow each other during a reset of either side, so a
-reset of one domain alone neither fires nor loses a command.
+configuration registers on ``axi_clk`` keep their values. Each command
+(``FLUSH``, and in release 1.1 ``CLEAR``) has a toggle and a core copy, which
+follow each other during a reset of either side, so a reset of one domain
+alone neither fires nor loses a command. Commands written during a core reset
+are refused, and a clear then has nothing to do, because the counters are in
+reset.
 
 Units
 -----
@@ -323,6 +329,16 @@ registers that ``batch_control`` samples when a batch receives its first
 stored triangle. A command crosses as a toggle, because one ``axi_clk`` cycle
 spans two core cycles.
 
+In release 1.1 ``COMMAND.CLEAR`` has its own toggle on ``axi_clk`` and copy on
+``clk``, beside those of ``FLUSH``. In the one core cycle in which the two
+differ, every counter with its byte-carry flags, and the 48-bit coverage sum,
+load 0 in place of that cycle's step. For a write accepted at the edge that
+ends core cycle A this is cycle A + 1. The step dropped is that of the
+handshakes of cycle A and of the close decisions and issues of cycle A + 1,
+as the interface document numbers them (section Counter clear), so a
+``FLUSH`` in the same write is counted. The snapshot in ``COVERAGE_HI`` and
+the batch sequence number are kept. Release 1.0 has only ``FLUSH``.
+
 The design has two modes. In ``func`` ``scan_en`` is held at 0, and in
 ``shift`` it is held at 1 and both clocks run at 100 MHz. Every flip-flop is a
 scan flip-flop without asynchronous reset. The top has four chains of its own
@@ -477,7 +493,9 @@ Verification
 
 A Python reference model gives, for a triangle stream and register settings,
 each link's exact word sequence, the binning bound and the cycle count of the
-one-partition run. The top testbench is self-checking against its own
+one-partition run. For release 1.1 it also gives the counters after a
+``COMMAND.CLEAR`` accepted in a given cycle, from the cycles of the counted
+events. The top testbench is self-checking against its own
 scoreboard and the model's vectors.
 
 Batch swap models

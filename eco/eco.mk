@@ -1,0 +1,104 @@
+# release 1.1: the counter clear, added to the routed top of release 1.0
+
+ECO_NAME := counter_clear
+ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null)
+ECO_BASE_FILES := $(RTL) $(wildcard tb/*.* tb/models/* model/*.py model/murphi/*.* tests/cases/*)
+
+.PHONY: eco-src
+
+# patched sources
+# rtl/ and tb/ stay at their release 1.0 content, so the change lives as
+# patches applied to a copy.
+eco-src: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/applied.txt: $(call stamp,eco-src,$(ECO_PATCHES) $(ECO_BASE_FILES) eco/eco.mk)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+		echo "$$patch" >> $@.part; \
+	done; mv $@.part $@
+	@echo "eco-src: $$(wc -l < $@) patches applied in $(ECO_SRC)"
+
+# synthesis of the patched top, the reference of the change
+# It runs in the patched copy, which sees the project's constraints, tools
+# and build through links, so the synthesis script is the base build's own.
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_LINKS := constraints tools
+
+$(ECO_SYNTH)/synth.v: $(call stamp,eco-synth,$(SYNTH_INPUTS) $(ECO_RTL_PATCHES),$(call SYNTH_RUN,binner,OUT,binner_partition)) \
+		| $(ECO_SRC)/applied.txt $(KIT_DIR)/kit.mk
+	@mkdir -p $(@D)
+	@for link in $(ECO_LINKS); do ln -sfn $(CURDIR)/$$link $(ECO_SRC)/$$link; done
+	@ln -sfn $(abspath $(BUILD)) $(ECO_SRC)/build
+	cd $(ECO_SRC) && $(call SYNTH_RUN,binner,$(abspath $(@D)),binner_partition)
+	@cat $(@D)/cells.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/synth.v
+
+# layout
+# The change is made on the routed base top: edit and place, detailed
+# route, hold cells for the new registers, then the views. Each step saves
+# a database, and a step is redone when its inputs' content changes.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_CHANGE := eco/$(ECO_NAME)/change.json
+ECO_ENV := KIT_TCL=$(KIT_DIR)/kit.tcl ECO_BASE=$(TOP_DIR) ECO_PLAN=$(ECO_LAYOUT)/plan.tcl ECO_RESULTS=$(ECO_LAYOUT) \
+	THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_SDC=$(TOP_SDC) HOOKS_DIR=tools/hooks
+ECO_COMMON := $(TOP_COMMON) $(TOP_CONSTRAINTS) flow/top/clocks.tcl flow/eco/common.tcl flow/eco/settings.tcl
+
+# $(call eco_stage,script,log[,variables])
+eco_stage = mkdir -p $(ECO_LAYOUT)/logs && start=$$(date +%s) && \
+	if $(3) $(ECO_ENV) $(PNR_RUN) $(1) > $(ECO_LAYOUT)/logs/$(2).log 2>&1; then \
+		echo "eco $(2): $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -25 $(ECO_LAYOUT)/logs/$(2).log; rm -f $@; \
+		echo "eco $(2): failed after $$(( $$(date +%s) - start )) s, see $(ECO_LAYOUT)/logs/$(2).log"; exit 1; \
+	fi
+
+.PHONY: eco-plan eco-layout eco-gds eco-reports
+
+eco-plan: $(ECO_LAYOUT)/plan.tcl
+eco-layout: $(ECO_LAYOUT)/final.odb
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco-reports: $(ECO_LAYOUT)/reports/final_slow.txt $(ECO_LAYOUT)/reports/final_fast.txt
+
+$(ECO_LAYOUT)/plan.tcl: flow/eco/plan.py $(ECO_CHANGE) $(TOP_DIR)/final.odb $(ECO_SYNTH)/synth.v
+	@mkdir -p $(@D)
+	python3 flow/eco/plan.py --change $(ECO_CHANGE) --base $(TOP_DIR)/final.v --reference $(ECO_SYNTH)/synth.v \
+		--out $@ --report $(@D)/plan.txt
+
+$(ECO_LAYOUT)/1_edit.odb: $(call stamp,eco-edit,$(ECO_COMMON) flow/eco/edit.tcl,$(PNR_RUN)) $(ECO_LAYOUT)/plan.tcl
+	@$(call eco_stage,flow/eco/edit.tcl,edit)
+	@grep '^eco:' $(ECO_LAYOUT)/logs/edit.log
+
+$(ECO_LAYOUT)/2_route.odb: $(call stamp,eco-route,$(ECO_COMMON) flow/eco/route.tcl,$(PNR_RUN)) $(ECO_LAYOUT)/1_edit.odb
+	@$(call eco_stage,flow/eco/route.tcl,route)
+	@grep '^eco:' $(ECO_LAYOUT)/logs/route.log
+
+$(ECO_LAYOUT)/3_hold.odb: $(call stamp,eco-hold,$(ECO_COMMON) flow/eco/hold.tcl,$(PNR_RUN)) $(ECO_LAYOUT)/2_route.odb
+	@$(call eco_stage,flow/eco/hold.tcl,hold)
+	@cat $(ECO_LAYOUT)/reports/hold.txt
+
+$(ECO_LAYOUT)/final.odb: $(call stamp,eco-final,$(ECO_COMMON) flow/eco/final.tcl,$(PNR_RUN)) $(ECO_LAYOUT)/3_hold.odb
+	@$(call eco_stage,flow/eco/final.tcl,final)
+	@cat $(ECO_LAYOUT)/reports/final_summary.txt
+
+# one corner a session, since the divided clock mixes corners otherwise
+$(ECO_LAYOUT)/reports/final_%.txt: flow/eco/report.tcl $(ECO_LAYOUT)/final.odb
+	@$(call eco_stage,flow/eco/report.tcl,report_$*,ECO_STAGE=final ECO_CORNER=$*)
+	@head -3 $@
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/top/gds.py $(TOP_PARTITION_GDS)
+	@start=$$(date +%s); \
+	if $(PYTHON_EXE) flow/top/gds.py --def $(ECO_LAYOUT)/final.def --lyt $(call kit_list,KIT_PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(call kit_list,TECH_LEF) $(call kit_list,CELL_LEFS) $(TOP_PARTITION_VIEWS)/binner_partition.lef) \
+		$(addprefix --cell-gds ,$(call kit_list,CELL_GDS)) --partition-gds $(TOP_PARTITION_GDS) \
+		--allow-empty 'fake*' --out $@.part > $(ECO_LAYOUT)/logs/gds.log 2>&1; then \
+		mv $@.part $@; tail -2 $(ECO_LAYOUT)/logs/gds.log; echo "eco gds: $$(( $$(date +%s) - start )) s"; \
+	else \
+		rm -f $@.part; tail -5 $(ECO_LAYOUT)/logs/gds.log; exit 1; \
+	fi
