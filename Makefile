@@ -63,6 +63,7 @@ include tools/equiv.mk
 include flow/handoff.mk
 include checks/checks.mk
 include tb/bench.mk
+include eco/eco.mk
 
 # small pictures for the README and the run records, from the routed top and the placed partition
 .PHONY: runs-pictures
