@@ -166,13 +166,15 @@ exit-report:
 
 # hand-off views for chip integration
 # The top's abstract, timing models, parasitics and stand-alone constraints
-# are checked against the routed top before they are copied.
-HANDOFF_DIR := $(BUILD)/handoff
-
-handoff: final-partition final-top views-top handoff-sdc handoff-checks handoff-checks-bad
+# are checked against the routed top before they are copied. The rules and
+# the variables that name another routed top are in flow/handoff.mk.
+# The GDS is copied with its dates cleared, so that the same layout always
+# gives the same file.
+handoff: final-partition final-top handoff-top
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/binner $(HANDOFF_DIR)/binner_partition
-	cp $(BUILD)/top/final.gds $(BUILD)/top/final.v $(BUILD)/top/final.def $(BUILD)/top/final.spef $(HANDOFF_DIR)/binner/
-	cp $(TOP_VIEWS)/binner.lef $(TOP_VIEWS)/binner_*.lib $(TOP_VIEWS)/binner_*.spef $(TOP_VIEWS)/checks.txt \
+	$(PYTHON_EXE) flow/handoff/gds_dates.py $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/binner/final.gds
+	cp $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.def $(HANDOFF_DIR)/binner/
+	cp $(TOP_VIEWS)/binner.lef $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS) $(HANDOFF_SPEFS) $(TOP_VIEWS)/checks.txt \
 		$(HANDOFF_SDCS) $(HANDOFF_DIR)/binner/
 	cp $(BUILD)/partition/final.gds $(BUILD)/partition/final.v $(BUILD)/partition/final.def $(HANDOFF_DIR)/binner_partition/
 	cp $(BUILD)/partition/views/binner_partition.lef $(BUILD)/partition/views/binner_partition_*.lib \

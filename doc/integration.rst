@@ -24,25 +24,38 @@ models, parasitics and stand-alone constraints are written from the routed top
 (``build/top/final.odb``) and checked against it before ``make handoff`` copies
 them into ``build/handoff/binner/`` and lists them in the manifest. The rules
 are in ``flow/handoff.mk``, which the Makefile includes after the top's rules.
-Every figure below comes from ``make handoff`` on the routed top of the build
-of commit cdb2abe, whose DEF, netlist and database are identical to those of
-commit b4c90c2. The views, constraints and checks took 95 s from an empty
-``build/top/views`` on the earlier build of commit 3c1637b, and that time was
-not measured again.
+Every figure below comes from ``make handoff`` with the hand-off scripts of
+this revision on a copy of the release build of commit 4c75537, whose DEF and
+netlists are identical to those of commit b4c90c2. From an empty
+``build/top/views`` the views, constraints and checks took 120 s, and the
+whole target 164 s. A second run from an empty ``build/top/views`` gave the
+same manifest.
+
+The hand-off of release 1.0 (manifest in ``runs/release-1.0.rst``) had no
+timing model of the shift mode and no antenna figures, held ``final.spef``
+beside the three SPEF files, and copied the top's GDS with the dates of its
+writing. Since then the shift models and the antenna figures are written and
+checked, one set of parasitics is handed off, and the GDS is copied with its
+dates cleared, so that equal layouts give equal files. The views that release
+1.0 handed off are otherwise unchanged: its models, SPEF files, stand-alone
+constraints, DEF and netlists came out with the same sums.
 
 =====================================  =====================================================  =====================================================
 File in ``build/handoff/binner/``      Purpose                                                Made by
 =====================================  =====================================================  =====================================================
-``binner.lef``                         abstract: outline, signal pins, supply pins,           ``make views-top``, ``flow/top/views.tcl`` at SS
-                                       obstructions
+``binner.lef``                         abstract: outline, signal pins with their antenna      ``make views-top``, ``flow/top/views.tcl`` at SS
+                                       figures, supply pins, obstructions
 ``binner_SS.lib``, ``_TT``, ``_FF``    timing model of the functional mode at each corner     ``make views-top``, ``flow/top/views.tcl``, one
-                                                                                              session a corner
-``binner_SS.spef``, ``_TT``, ``_FF``   parasitics of the routed top at each corner            ``make views-top``, same sessions as the models
+                                                                                              session a corner and mode
+``binner_shift_SS.lib``, ``_TT``,      timing model of the shift mode at each corner          ``make views-top``, ``flow/top/views.tcl``, one
+``_FF``                                                                                       session a corner and mode
+``binner_SS.spef``, ``_TT``, ``_FF``   parasitics of the routed top at each corner            ``make views-top``, the functional sessions
 ``binner.func.SS.sdc`` and the other   stand-alone constraints of each mode (func, shift)     ``make handoff-sdc``,
 five                                   at each corner                                         ``constraints/handoff/resolve.tcl``
 ``checks.txt``                         results of the view checks                             ``make handoff-checks``
-``final.gds``, ``final.v``,            layout, routed netlist and the route stage's           the top's flow (``make final-top``)
-``final.def``, ``final.spef``          extraction
+``final.gds``                          layout, with its dates cleared                         the top's flow (``make final-top``), copied by
+                                                                                              ``flow/handoff/gds_dates.py``
+``final.v``, ``final.def``             routed netlist and DEF                                 the top's flow (``make final-top``)
 =====================================  =====================================================  =====================================================
 
 The stand-alone constraints are also committed in ``constraints/handoff/``,
@@ -77,27 +90,85 @@ offset by half a pitch. M1 to M8 are obstructed over the whole outline, which
 covers the northeast keep-out. On M9 the rest of every mesh strap is an
 obstruction, so the chip's bumps land only on the pin shapes.
 
+Every signal pin carries an antenna figure for the chip's antenna check, on
+the pin's own layer: an input its gate area (``ANTENNAGATEAREA``) and an
+output its diffusion area (``ANTENNADIFFAREA``). The kit's cell LEFs hold no
+antenna figures, so ``flow/handoff/cell_antenna.py`` measures every signal
+pin of the kit's cells in their layouts. A pin's gate area is the gate poly
+over active that its net reaches through the local interconnect, with the
+gate cuts taken out, and its diffusion area is the active beside the gates
+that its net's local interconnect touches. An input's figure sums the gate
+areas of the cell pins that its net reaches in the routed top, and an
+output's the diffusion areas of the cell pins that drive it. Every port is
+buffered next to its pin, so each figure is that of one cell pin. The 20 AXI
+inputs that no register reads reach no gate and carry a gate area of 0.
+
+==============================================  ======  ======  ===================  ============================
+Pins                                            Layer   Count   Figure (um2)         Cell pin
+==============================================  ======  ======  ===================  ============================
+``clk``                                         M4      1       gate 0.012960        ``BUFx16f`` A
+``axi_clk``, both resets, 136 other inputs      M4      139     gate 0.004320        ``BUFx4f`` or ``HB4xp67`` A
+``rastN_ready``                                 M5      8       gate 0.004320        ``BUFx4f`` A
+35 ``geom_data``, 7 ``scan_in``                 M4      42      gate 0.003240        ``HB3xp67`` or ``BUFx3`` A
+26 ``scan_in``                                  M4      26      gate 0.002160        ``BUFx2`` A
+``scan_in[35]``                                 M4      1       gate 0.006480        ``BUFx6f`` A
+6 ``geom_data``                                 M4      6       gate 0.001080        ``HB1xp67`` A
+AXI inputs that no register reads               M4      20      gate 0               none
+raster link outputs                             M5      1,288   diffusion 0.011016   ``BUFx4f`` Y
+``geom_ready``, 40 AXI outputs                  M4      41      diffusion 0.011016   ``BUFx4f`` Y
+``s_axi_wready``, 25 ``scan_out``               M4      26      diffusion 0.005508   ``BUFx2`` Y
+8 ``scan_out``                                  M4      8       diffusion 0.009558   ``BUFx3`` Y
+3 ``scan_out``                                  M4      3       diffusion 0.016524   ``BUFx6f`` Y
+==============================================  ======  ======  ===================  ============================
+
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session that loads one corner only, because with
-several corners loaded the model takes the slow delays at every corner and the
-fast model would hide hold. The sessions read the functional constraints
+There is a model for each mode at each corner, and each is written in a
+session that loads one corner and one mode only, because with several corners
+loaded the model takes the slow delays at every corner and the fast model
+would hide hold. The sessions read the sign-off constraints of their mode
 without the port drivers, since the clock port's driving cell would otherwise
 be counted into every arc. The clocks are propagated, so the arcs carry the
 routed tree's insertion delay, and the partitions are timed through their own
-models, as in the top's flow.
+models, as in the top's flow. A shift session reads the parasitics that the
+functional session of its corner wrote.
 
 The setup and hold arcs of the model hold the 5% derates of the paths inside
 the block. Its clock-to-output arcs hold delays without derates, so a
 chip-level run must derate them like every other cell, as the checks below do
-with the block's own derates. The shift mode has no model.
+with the block's own derates.
+
+The shift model's arcs equal the functional model's to within 0.01 ps. The
+kit's scan flip-flop gives its D and SI pins setup and hold arcs without a
+condition beside those that depend on SE, so holding ``scan_en`` at 1
+removes no path from a port. The shift model adds a minimum period of
+``axi_clk``, which is a clock of its own in shift mode: 665.2 ps at SS,
+455.1 ps at TT and 339.7 ps at FF. A chip-level session must load the models
+of one mode only, because the timer compares models of one cell as views of
+one corner and warns of that period check.
+
+A shift model at SS was also written from the shift constraints with the port
+drivers. It came out identical to the one without them, although the drivers
+moved the clock arrivals by 6 to 8 ps, so the layout tool counts no port
+driver into the model. The functional models were not written with the
+drivers on this layout, and all views are still written without them.
 
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules have one corner, so the three SPEF files hold the
-same parasitics, which are also those of ``final.spef``.
+The hand-off holds one set of parasitics, a file for each corner, each
+written by the session that wrote the functional model of that corner. The
+top's flow also writes ``build/top/final.spef`` at the end of routing, which
+the hand-off no longer copies. The kit's extraction rules have one corner, so
+the three files hold the same parasitics except on one net. On
+``scan_en_0_22`` the resistor pair around the SE pin of
+``u_axi_regs.g_counter[5].count_bytes[0][4]`` is split at a slightly
+different point at each corner (0.413569 and 27.1318 ohm at SS, 0.413487 and
+27.1319 at TT, 0.413354 and 27.1320 at FF), with the same sum within
+0.00004 ohm. The split repeats exactly when the views are written again, and
+``final.spef`` equals the FF file. Why the split follows the corner was not
+traced.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,6 +201,26 @@ FF      same                                       281.2 / 321.0  264.6 / 301.2
 The files hold the layout's arrivals, so they must be regenerated
 (``make handoff-sdc``) and committed with every new routed top.
 
+Layout
+~~~~~~
+
+The top's flow merges the routed DEF with the cells' and the partition's
+layouts in ``flow/top/gds.py``, which writes the time of writing twice into
+the library's header and into the header of each of its 201 structures, as a
+GDS stream does by default. Two builds of equal DEF and netlists therefore
+gave top GDS files of equal length with different sums. The release build
+(8872bedc21772902) and the build of run C4, the whole ``make signoff`` of
+commit b4c90c2 (c482c813647955b1), differ in 1,212 bytes, all of them in
+those dates (13:38:17 against 12:15:31). The partition's merge writes no
+dates, so its GDS was equal in both builds. ``make handoff`` copies the top's
+GDS through ``flow/handoff/gds_dates.py``, which sets both dates of every
+such header to zero and leaves every other byte as it is. The copies from the
+release build, from the build of run C4 and from a third merge of the release
+DEF have one sum (bb0e95403ff00dc4), and the merge script writes the same
+bytes when its time stamps are turned off. The top's own
+``build/top/final.gds`` keeps its dates, because the top's flow stays as it
+was released.
+
 Make targets
 ~~~~~~~~~~~~
 
@@ -140,8 +231,35 @@ Target                     Result
 ``handoff-sdc``            the six stand-alone files in ``constraints/handoff``
 ``handoff-checks``         ``build/top/views/checks.txt``, fails on any mismatch
 ``handoff-checks-bad``     fails unless every check fails on its bad input
-``handoff``                all of the above, the copies and the manifest
+``handoff-top``            all of the above
+``handoff``                the layouts of both levels, ``handoff-top``, the
+                           copies and the manifest
 =========================  ======================================================
+
+Another routed top
+~~~~~~~~~~~~~~~~~~
+
+The same rules build and check the views of another routed top, such as
+that of an ECO, when make is given its folders. The source folder must hold
+``final.odb``, ``final.def``, ``final.v`` and ``final.gds`` of the routed
+top. The partition's views are copied from the base build in either case.
+
+======================  ==============================================  ======================================
+Variable                Meaning                                         Default
+======================  ==============================================  ======================================
+``HANDOFF_SOURCE``      folder of the routed top                        ``build/top``
+``HANDOFF_DIR``         folder of the hand-off and its manifest         ``build/handoff``
+``HANDOFF_SDC_DIR``     folder of the stand-alone constraints           ``constraints/handoff`` for the base
+                                                                        top, else ``HANDOFF_DIR-work/constraints``
+``HANDOFF_BUMPS``       bump points of the supply pins                  ``signoff/binner_bumps.toml``
+======================  ==============================================  ======================================
+
+The views are written into ``views`` in the source folder, and the check
+sessions work in ``HANDOFF_DIR-work`` (``build/handoff-work`` for the base
+top). For example, ``make handoff HANDOFF_SOURCE=build/eco/counter_clear/layout
+HANDOFF_DIR=build/eco/counter_clear/handoff`` builds and checks the views of
+that database without touching those of the base top or the committed
+stand-alone constraints.
 
 Checks
 ~~~~~~
@@ -150,13 +268,25 @@ Checks
 It fails on a missing file, an unparsed line, a port timed in one view only, or
 any difference beyond the tolerance.
 
-Loading. The abstract, the three models, the three SPEF files and the six
-stand-alone constraint files (the last two on the routed netlist) are read by
-the open timer. Any warning or error while a view is read fails the check, and
-none was given. The same session finds every signal pin of the abstract on
-the outline (313 on M4 at the west edge, 648 on M5 at each of the north and
-south edges), the 1,609 signal pins equal to the ports of the routed netlist,
-and each of the 594 VDD and 495 VSS bump points on a pin shape of its net.
+Loading. The abstract, the three functional models, the three SPEF files and
+the six stand-alone constraint files (the last two on the routed netlist) are
+read by the open timer. Any warning or error while a view is read fails the
+check, and none was given. The shift models are read in their own check
+sessions below, under the same rule. The same session finds every signal pin
+of the abstract on the outline (313 on M4 at the west edge, 648 on M5 at each
+of the north and south edges), the 1,609 signal pins equal to the ports of
+the routed netlist, and each of the 594 VDD and 495 VSS bump points on a pin
+shape of its net.
+
+Antenna figures. The loading session sums the measured figures of the cell
+pins on each port's net in the routed netlist and compares them with the
+abstract. Every input must carry a gate area and every output a diffusion
+area, on the pin's layer and equal to the sum within 0.000001 um2, and any
+other figure that a pin carries must match too. All 1,609 signal pins passed,
+with 243 gate and 1,366 diffusion areas. The measurement itself fails when a
+signal pin of a cell LEF has no labelled net in the cell's layout, an input
+reaches no gate or has diffusion, or an output has no diffusion. All 902
+signal pins of each of the 202 RVT and 202 LVT cells passed.
 The constraint files are read again in the check sessions below, where any
 warning of the reading stops the session (the expected warning that
 ``axi_clk`` has no path from ``clk`` aside).
@@ -180,7 +310,7 @@ shift  FF      6521.495 / 6521.496      9.373 / 9.368
 =====  ======  =======================  =======================
 
 Timing models. Each model is timed in a netlist that holds only the block,
-with the stand-alone functional constraints of its corner, and each port's
+with the stand-alone constraints of its mode and corner, and each port's
 worst setup and hold slack is compared with the routed top's under the same
 constraints. Through the model an input's slack comes from its setup and hold
 arcs and an output's from its clock-to-output arcs. The tolerance is 5 ps. The
@@ -190,18 +320,22 @@ can differ by a few ps. 5 ps is below the 8 ps hold uncertainty, so a
 difference inside it can't hide a hold fault of the size that uncertainty
 covers.
 
-======  ===========================  ==========================
-Corner  Largest setup difference     Largest hold difference
-======  ===========================  ==========================
-SS      -1.589 ps (``scan_in[4]``)   +1.275 ps (``scan_in[4]``)
-TT      -1.504 ps (``scan_in[17]``)  +1.504 ps (``scan_in[0]``)
-FF      -1.751 ps (``scan_in[0]``)   +1.384 ps (``scan_in[0]``)
-======  ===========================  ==========================
+=====  ======  ===========================  ==========================
+Mode   Corner  Largest setup difference     Largest hold difference
+=====  ======  ===========================  ==========================
+func   SS      -1.589 ps (``scan_in[4]``)   +1.275 ps (``scan_in[4]``)
+func   TT      -1.504 ps (``scan_in[17]``)  +1.504 ps (``scan_in[0]``)
+func   FF      -1.751 ps (``scan_in[0]``)   +1.384 ps (``scan_in[0]``)
+shift  SS      -1.590 ps (``scan_in[4]``)   +1.275 ps (``scan_in[4]``)
+shift  TT      -1.504 ps (``scan_in[17]``)  +1.504 ps (``scan_in[0]``)
+shift  FF      -1.752 ps (``scan_in[0]``)   +1.384 ps (``scan_in[0]``)
+=====  ======  ===========================  ==========================
 
-The scan outputs differ by up to 1.06 ps and every port outside the scan
-chains by less than 0.86 ps. 3,172 port checks were timed at each corner.
-21 ports have no timed path in either mode: ``scan_en``, which is held by
-case analysis, and the 20 AXI inputs that no register reads.
+In both modes the scan outputs differ by up to 1.06 ps and every port outside
+the scan chains by less than 0.86 ps. 3,172 port checks were timed at each
+corner in each mode. 21 ports have no timed path in either mode:
+``scan_en``, which is held by case analysis, and the 20 AXI inputs that no
+register reads.
 
 Bad inputs. ``make handoff-checks-bad`` runs as part of ``make handoff`` and
 must see every check fail once.
@@ -214,22 +348,32 @@ SS functional file with the output delay of     ``rast0_data[0]`` setup slack 28
 raster links 0, 1 and 4 longer by 1 ps          287.727 ps, and 482 other outputs of those links
 slow model timed at the fast corner, as a       ``axi_rst_n`` hold slack -163.841 ps against
 session with several corners would write it     9.368 ps, and 3,166 other port checks
+slow shift model timed at the fast corner in    ``axi_rst_n`` hold slack -163.841 ps against
+shift mode                                      9.368 ps, and 3,166 other port checks
+abstract without the gate area of its first     ``axi_clk`` has no gate area, 0.004320 um2 in the
+input and with the diffusion area of its        routed netlist, and ``geom_ready`` diff area 0.022032
+first output doubled                            um2 against 0.011016 um2
+RVT cell LEF with pin Y of ``BUFx4f`` renamed   ``BUFx4f_ASAP7_75t_R Z: no labelled net``
+Z, measured in the RVT layouts
 ==============================================  ===================================================
 
-On the build of commit 3c1637b a model written from the constraints with the
-port drivers came out identical to the one without them at the typical corner,
-so that hazard did not show. This was not tried again on the current layout,
-and the views are still written without the drivers.
+The functional model in place of the shift one is no bad input for this
+check, because in shift mode the two gave the same port slacks within
+0.011 ps at SS and FF.
 
 Not checked
 ~~~~~~~~~~~
 
-The abstract was read but not used by a router at chip level, and it carries no
-antenna figures. The timing model of the shift mode was not written. The
-constraint checks time the top with the layout tool's timer, as the top's flow
-does. The sign-off command's own timing was not run on the stand-alone files.
-The GDS, netlist and DEF of the hand-off are copied unchanged and were not
-checked here.
+The abstract was read but not used by a router or an antenna check at chip
+level. Its antenna figures rest on the drawn cell layouts, measured by the
+project's own script, as the kit gives none to compare them with. They cover
+the gate and diffusion areas only: the wire inside the block between each pin
+and its buffer is given no metal area, and the partition's abstract carries
+no antenna figures, because the chip places only ``binner``. The constraint
+checks time the top with the layout tool's timer, as the top's flow does. The
+sign-off command's own timing was not run on the stand-alone files. The
+netlist and DEF of the hand-off are copied unchanged, and the GDS with its
+dates cleared, and none of them was checked here.
 
 Outline and edges
 -----------------

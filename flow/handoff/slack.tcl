@@ -14,7 +14,11 @@ if {$design_view eq "routed"} {
     foreach lib [dict get [list SS $SLOW_LIBS TT $TYPICAL_LIBS FF $FAST_LIBS] $corner] {
         read_liberty $lib
     }
+    utl::teeStringBegin
     read_liberty $::env(MODEL_LIB)
+    foreach line [split [utl::teeStringEnd] \n] {
+        if {[regexp {^\[(WARNING|ERROR) } $line]} { error "slack: $::env(MODEL_LIB): $line" }
+    }
     set file [open $::env(TOP_RESULTS)/final.v]
     set netlist [read $file]
     close $file

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 set results $::env(TOP_RESULTS)
 set views $::env(TOP_VIEWS)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 file mkdir $views
 
 # design and one corner
@@ -22,19 +23,24 @@ read_tree_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 # parasitics
-source $KIT_PLATFORM_DIR/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-run_hook parasitics
-extract_parasitics -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
+# The shift session reads those that the functional session of its corner
+# wrote, so that the models of both modes rest on one extraction.
+if {$mode eq "func"} {
+    source $KIT_PLATFORM_DIR/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    run_hook parasitics
+    extract_parasitics -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules
+    write_spef $views/${design}_$corner.spef
+}
 read_spef $views/${design}_$corner.spef
 
 # timing model
-report_clock_latency -digits 1 > $::env(WORK)/latency_$corner.rpt
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+report_clock_latency -digits 1 > $::env(WORK)/latency_$suffix.rpt
+write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
 
-if {$corner ne "SS"} {
+if {$corner ne "SS" || $mode ne "func"} {
     exit
 }
 
@@ -51,7 +57,7 @@ set height [to_um [$die yMax]]
 
 # supply pins under the bumps
 # Each source point stands for a third of a pad's length along its strap.
-set file [open $results/power_sources.toml]
+set file [open $::env(BUMPS)]
 set sources [read $file]
 close $file
 set piece [expr {$bump_pad / 3.0}]
@@ -59,7 +65,7 @@ set supply_pins [dict create]
 set supply_obstructions {}
 foreach net_name {VDD VSS} {
     if {![regexp -line "^sources\\.$net_name = (.*)\$" $sources -> list]} {
-        error "views: no $net_name sources in $results/power_sources.toml"
+        error "views: no $net_name sources in $::env(BUMPS)"
     }
     set straps {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -107,6 +113,46 @@ foreach net_name {VDD VSS} {
     puts "views: $net_name pin has [llength $rects] shapes on M9 under the bumps"
 }
 
+# antenna figures of the signal pins
+# The kit's LEFs have none, so each cell pin's gate and diffusion area is
+# measured in the cells' layouts. A port's gate area sums the cell inputs
+# that its net reaches, and its diffusion area the cell outputs that drive
+# it. Both are given on the pin's layer. An input that no cell reads gets a
+# gate area of 0, so that every signal pin carries a figure.
+set file [open $::env(CELL_ANTENNA)]
+set cell_antenna [dict create]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+) (\S+) (INPUT|OUTPUT|INOUT) (\S+) (\S+)$} $line -> cell cell_pin - gate_area diffusion_area]} {
+        dict set cell_antenna "$cell $cell_pin" [list $gate_area $diffusion_area]
+    }
+}
+close $file
+set antenna_lines [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set gate_area 0.0
+    set diffusion_area 0.0
+    set net [$bterm getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        set key "[[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+        if {![dict exists $cell_antenna $key]} {
+            error "views: no antenna figures for $key on the net of [$bterm getName]"
+        }
+        lassign [dict get $cell_antenna $key] gate diffusion
+        if {[$iterm isInputSignal]} { set gate_area [expr {$gate_area + $gate}] }
+        if {[$iterm isOutputSignal]} { set diffusion_area [expr {$diffusion_area + $diffusion}] }
+    }
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set figures {}
+    if {[$bterm getIoType] eq "INPUT" || $gate_area > 0} {
+        lappend figures [format "    ANTENNAGATEAREA %.6f LAYER %s ;" $gate_area $layer]
+    }
+    if {[$bterm getIoType] eq "OUTPUT" || $diffusion_area > 0} {
+        lappend figures [format "    ANTENNADIFFAREA %.6f LAYER %s ;" $diffusion_area $layer]
+    }
+    dict set antenna_lines [$bterm getName] $figures
+}
+
 # rewrite
 set file [open $views/$design.abstract.lef]
 set lines [split [read $file] \n]
@@ -128,6 +174,13 @@ foreach line $lines {
     }
     if {[string trim $line] eq "OBS"} break
     lappend output $line
+    if {[regexp {^    USE } $line] && [dict exists $antenna_lines $pin]} {
+        lappend output {*}[dict get $antenna_lines $pin]
+        dict unset antenna_lines $pin
+    }
+}
+if {[dict size $antenna_lines]} {
+    error "views: [dict size $antenna_lines] signal pins not found in the abstract, first [lindex [dict keys $antenna_lines] 0]"
 }
 foreach net_name {VDD VSS} use {POWER GROUND} {
     lappend output "  PIN $net_name" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" "      LAYER M9 ;"
