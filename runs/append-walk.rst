@@ -72,9 +72,9 @@ Results
    * - partition: synthesized cells, placed cells, hold buffers
      - 16,354, 22,975, 4,812
      - 16,648, 20,569, 2,061
-   * - partition: utilization at the floorplan
+   * - partition: utilization at the floorplan, cells and macros
      - 52.00%
-     - 53.42%
+     - 52.27% (53.42% in the placement summary, with taps and repair cells)
    * - partition by sign-off: setup (SS), hold (FF)
      - +104.9 ps, +16.8 ps
      - +117.8 ps, +15.9 ps

@@ -166,8 +166,10 @@ SHA-256 sums::
 
 The sums are cut to 16 digits here. Against the build of run C4 (commit
 b4c90c2), the DEF and netlists of both levels and the partition's GDS were
-equal, and the top's GDS was not. Its cause was not traced, and the other
-files were not compared.
+equal, and the top's GDS was not. The other files were not compared. The
+two top GDS files differ only in the dates of writing that the top's merge
+puts into the library and structure headers, and the hand-off now copies the
+top's GDS with those dates cleared (integration notes, section Layout).
 
 Not checked
 -----------

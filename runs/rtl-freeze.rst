@@ -12,9 +12,13 @@ kept in the table at the end.
 It was opened once more for the append condition of Batch swap, rule 4
 (commit 274705a), after a review of the batch swap showed an appended batch
 held behind a whole replay, and is frozen there. That change kept the
-outlines. The partition then synthesized to 16,648 cells, which fill the
-frozen core to 53.42% by the floorplan's count, within the 55% that the
-Floorplan section of the specification allows before the outline is opened.
+outlines. The partition then synthesized to 16,648 cells, which with the
+macros fill the frozen core to 52.27% by the floorplan's count, within the
+55% that the Floorplan section of the specification allows before the
+outline is opened. The floorplan check, which counts the tap cells too,
+reads 52.68%, and the placement summary, which also counts the cells that
+placement's repair adds, reads 53.42%. This record first gave that
+placement figure as the floorplan's count.
 
 Partition outline
 -----------------
