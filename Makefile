@@ -88,7 +88,7 @@ SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
 CI_STEPS := ci-model ci-function-top ci-bench-probes ci-function-partition ci-place-partition ci-check-partition \
-	ci-equiv-partition ci-early-partition ci-early-top
+	ci-equiv-partition ci-early-partition ci-early-top ci-model-eco ci-function-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -131,10 +131,12 @@ ci-early-top: synth-top
 # whole build and sign-off, outside CI
 # Every level is built from its synthesis to GDS, the sign-off command runs
 # on the partition and then on the top, and the project's own checks follow.
+# The counter clear of release 1.1 is then made on the routed top and signed
+# off with its own checks.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
 SIGNOFF_CORES := 8
-SIGNOFF_STEPS := final-partition signoff-partition final-top signoff-top checks-final
+SIGNOFF_STEPS := final-partition signoff-partition final-top signoff-top checks-final final-eco signoff-eco checks-eco
 
 .PHONY: signoff $(SIGNOFF_STEPS) handoff
 

@@ -85,7 +85,7 @@ check-reset-rtl:
 check-reset-bad:
 	@mkdir -p $(CHECKS_BAD)/rtl
 	@python3 checks/bad/unreset_ready.py rtl/geom_input.sv $(CHECKS_BAD)/rtl/geom_input.sv
-	@if ( $(call reset_check,bad,$(patsubst rtl/geom_input.sv,$(CHECKS_BAD)/rtl/geom_input.sv,$(CHECK_RTL_FILES))) ) \
+	@if ( $(call reset_check,bad,$(patsubst %rtl/geom_input.sv,$(CHECKS_BAD)/rtl/geom_input.sv,$(CHECK_RTL_FILES))) ) \
 		> $(CHECKS_BAD)/reset.log 2>&1; then echo "check-reset-bad: the reset check passed an unreset ready flop"; exit 1; fi
 	@grep '^FAIL reset_known geom_ready' $(CHECKS_BAD)/reset.log || { echo "check-reset-bad: geom_ready not found unknown"; exit 1; }
 

@@ -59,12 +59,13 @@ eco_stage = mkdir -p $(ECO_LAYOUT)/logs && start=$$(date +%s) && \
 		echo "eco $(2): failed after $$(( $$(date +%s) - start )) s, see $(ECO_LAYOUT)/logs/$(2).log"; exit 1; \
 	fi
 
-.PHONY: eco-plan eco-layout eco-gds eco-reports
+.PHONY: eco-plan eco-layout eco-gds eco-reports final-eco
 
 eco-plan: $(ECO_LAYOUT)/plan.tcl
 eco-layout: $(ECO_LAYOUT)/final.odb
 eco-gds: $(ECO_LAYOUT)/final.gds
 eco-reports: $(ECO_LAYOUT)/reports/final_slow.txt $(ECO_LAYOUT)/reports/final_fast.txt
+final-eco: eco-layout eco-gds eco-reports
 
 $(ECO_LAYOUT)/plan.tcl: flow/eco/plan.py $(ECO_CHANGE) $(TOP_DIR)/final.odb $(ECO_SYNTH)/synth.v
 	@mkdir -p $(@D)
@@ -102,3 +103,29 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/top/gds.py $(TOP_PARTITION
 	else \
 		rm -f $@.part; tail -5 $(ECO_LAYOUT)/logs/gds.log; exit 1; \
 	fi
+
+# sign-off and the project's own checks on the changed top
+ECO_RUN := $(BUILD)/signoff/binner-eco1
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(filter-out tb/binner_tb%,$(shell cat tb/bench.f)))
+
+.PHONY: signoff-eco checks-eco handoff-eco ci-model-eco ci-function-eco
+
+signoff-eco: eco-src
+	$(SIGNOFF) run signoff/binner_eco1.toml -j $(SIGNOFF_CORES)
+
+# The four-state reset check reads the patched RTL; the others read the
+# netlists that the sign-off runs of the partition and of the change wrote.
+checks-eco: eco-src
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final TOP_RUN=$(ECO_RUN) CHECKS_DIR=$(ECO_DIR)/checks \
+		CHECK_RTL_FILES="$(ECO_RTL_FILES)"
+
+# release 1.1 views, in a folder of their own
+handoff-eco: eco-layout eco-gds
+	$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_DIR)/handoff \
+		HANDOFF_SDC_DIR=eco/$(ECO_NAME)/handoff
+
+ci-model-eco: eco-src
+	cd $(ECO_SRC) && python3 model/binner_model.py --check && python3 model/gen_cases.py --verify
+
+ci-function-eco: eco-src
+	$(SIGNOFF) run signoff/binner_eco1.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-eco1-function

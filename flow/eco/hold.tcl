@@ -51,7 +51,7 @@ foreach entry $eco_scan {
         dict set touched [[[$flop findITerm D] getNet] getName] 1
         lassign [$flop getLocation] x y
         set inst [insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location [list [to_um $x] [to_um $y]] \
-            -buffer_name ${eco_prefix}_hold -net_name ${eco_prefix}_hold]
+            -buffer_name ${eco_prefix}_hold_cell -net_name ${eco_prefix}_hold_net]
         lappend added $inst
         incr count
     }

@@ -223,8 +223,8 @@ def main():
     toggle, copy = (reference.find_register(name)[0] for name in clear["registers"])
     toggle_qn = f"{prefix}_{register_name(toggle).split('.')[-1]}_qn"
     copy_qn = f"{prefix}_{register_name(copy).split('.')[-1]}_qn"
-    cells.append([f"{prefix}_clear", clear["differ"], ["A", toggle_qn, "B", copy_qn, "Y", f"{prefix}_clear"]])
-    cells.append([f"{prefix}_clear_n", clear["equal"], ["A", toggle_qn, "B", copy_qn, "Y", f"{prefix}_clear_n"]])
+    cells.append([f"{prefix}_clear_xor", clear["differ"], ["A", toggle_qn, "B", copy_qn, "Y", f"{prefix}_clear"]])
+    cells.append([f"{prefix}_clear_n_xnor", clear["equal"], ["A", toggle_qn, "B", copy_qn, "Y", f"{prefix}_clear_n"]])
 
     # registers that the clear loads with 0, found in the base by name
     cleared = []
