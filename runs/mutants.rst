@@ -81,7 +81,25 @@ The catch of 98 rests on the counts that the reset leaves behind, about 36 in
 buffer 1 and none in buffer 0. Counts of -1, 0 and 1 in buffer 0, which cover
 the starts from zeros and from all ones, were all caught, but from random
 starts the mutant survived every try, because a random count there lets the
-append through.
+append through. The release 1.0 bench therefore catches 98 only from some
+start states, and a sign-off run whose simulator starts the registers
+otherwise can let it survive.
+
+The release 1.1 bench adds the run ``stale_count_reset``, chained behind
+``single_bins`` and ``core_reset_counts``. It resets the core with counts
+pending and then plays three rounds in all eight partitions, in which the
+older buffer's unpicked count stands at the walk bound and one above it and
+the newer buffer's at 4 and at 3, so that one round must refuse the append
+and two must take it. The geometry stream's stall and each link's join of the
+appended batch show every outcome at the ports. A count kept through the
+reset is off by a fixed amount in its buffer, and any nonzero amount in
+either buffer changes at least one round. On a scratch copy of the patched
+RTL with 98 written into partition 3, the run failed from registers started
+at zeros, at all ones and at eight random states, and the unmodified patched
+RTL passed from the same starts. A copy whose reset loads chosen counts into
+partition 3's two buffers failed for each of the 19 x 19 pairs tried that
+was not (0, 0), values from -6 to 32000 among them. These runs were made in
+the simulator on the RTL, not at gate level.
 
 Survivors that no test sees
 ---------------------------
