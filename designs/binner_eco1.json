@@ -65,12 +65,12 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=one_partition",
+      "+test=one_partition,clear_carry",
       "+test=ready_drops +seed=1",
       "+test=ready_drops +seed=2",
       "+test=close_coverage +seed=1",
       "+test=new_state8,short_batches +seed=1",
-      "+test=single_bins,core_reset_counts +seed=1",
+      "+test=single_bins,core_reset_counts,stale_count_reset +seed=1",
       "+test=appends,core_reset,append_walk +seed=1",
       "+test=axi_reset,clear_resets,reset_first_access +seed=1",
       "+test=registers,clear_traffic,flush_clear,clear_read +seed=1",

@@ -147,7 +147,7 @@ release 1.0.
      - Synthesis folds the counters' synchronous reset into their data and enable terms, in both polarities. In front of the 434 counter registers stand 385 reset pins on 343 gates, up to four gates before D, 338 of the pins on the active-low reset net and 47 on active-high nets. None of these gates drives anything but counter D pins. Moving every pin to one net, reset and not clear, keeps byte 1 of ``TRIANGLE_COUNT`` from ever stepping. Moving only the active-low pins lets a clear in a cycle with a carry out of byte 0 load bit 8 and the carry flag of byte 1, so the count is not 0 after the clear.
      - serious
      - The counters' reset is changed by a method that holds for both polarities. Each reset net that carries such pins gets one gate, an AND with not clear on an active-low net and an OR with clear on an active-high net, and the pins move to the gate's output. The base reset nets that lose sinks are rerouted and re-timed with the new ones.
-     - Equivalence of the ECO netlist with the synthesis of the patched RTL. Bench run ``clear_carry``: a clear in a cycle with a carry out of byte 0, and one with a carry out of byte 1, each followed by an exact first carry.
+     - Equivalence of the ECO netlist with the synthesis of the patched RTL. Bench run ``clear_carry``: a clear in a cycle with a carry out of byte 0 of every counter, and ``BATCH_COUNT``'s step by two in and after the clear's cycle. Bench run ``clear_carry_long``, a project check on the ECO netlists beside the sign-off list because it needs 65,536 events: a clear in a cycle with a carry out of byte 1. Each is followed by an exact first carry.
    * - E2
      - With ``CLEAR`` on ``COMMAND`` bit 1, the release 1.0 testbench's write of 0x0000_0002 with strobe 0x1, which does nothing in release 1.0, clears the counters that the bench checks next, and the bench fails. A release 1.0 driver that writes ones to bits 7:1 would lose its counts too.
      - serious
