@@ -33,5 +33,16 @@ EQUIV_RUN = cd $(1) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 CHECK_SIM_THREADS := 3
 # $(call CHECK_GATE_SIM,top,defines,files,plusargs)
 CHECK_GATE_SIM = $(SIM_RUN) --threads $(CHECK_SIM_THREADS) -nospecify --top $(1) $(addprefix -D,$(2)) $(3) $(4)
+# Gate-level runs of the full bench are built once and start from random
+# register values, as the sign-off command's gate simulation does, because
+# the partition's netlist carries unknowns from four-state X pessimism that
+# the design does not have, and the four-state simulator's two-state mode
+# took minutes for a few thousand cycles.
+# $(call CHECK_GATE_BUILD,top,files,obj_dir)
+CHECK_GATE_BUILD = $(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	--build-jobs $(CHECK_SIM_THREADS) --Mdir $(3) --top-module $(1) -o sim $(2)
+# $(call CHECK_GATE_RUN,obj_dir,plusargs,seed)
+CHECK_GATE_RUN = $(1)/sim +verilator+rand+reset+2 +verilator+seed+$(3) $(2)
 # $(call CHECK_RTL_SIM,top,files)
 CHECK_RTL_SIM = $(SIM_RUN) --threads $(CHECK_SIM_THREADS) --top $(1) $(2)
