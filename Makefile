@@ -107,8 +107,10 @@ ci-model:
 	python3 model/binner_model.py --check
 	python3 model/gen_cases.py --verify
 
+# The release 1.0 RTL and bench are locked, so their mutants are judged in
+# the release 1.1 run below, whose bench holds every release 1.0 run.
 ci-function-top:
-	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
+	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
 ci-bench-probes: bench-probes
 
@@ -131,14 +133,15 @@ ci-early-top: synth-top
 # whole build and sign-off, outside CI
 # Every level is built from its synthesis to GDS, the sign-off command runs
 # on the partition and then on the top, and the project's own checks follow.
-# The counter clear of release 1.1 is then made on the routed top and signed
-# off with its own checks.
+# The counter clear of release 1.1 is made on the routed top and signed off
+# at its release bars. The two tops' sign-off runs need only the partition's
+# and go side by side, each on half the cores.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
 SIGNOFF_CORES := 8
-SIGNOFF_STEPS := final-partition signoff-partition final-top signoff-top checks-final final-eco signoff-eco checks-eco
+SIGNOFF_STEPS := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
 
-.PHONY: signoff $(SIGNOFF_STEPS) handoff
+.PHONY: signoff $(SIGNOFF_STEPS) signoff-top signoff-eco handoff
 
 signoff:
 	@passed=0; failed=0; missed=""; \
@@ -156,6 +159,15 @@ signoff-partition:
 
 signoff-top:
 	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES)
+
+# Both runs start from one recipe, not two makes, so that no two makes share
+# the build folder's stamps.
+signoff-tops: eco-src
+	@mkdir -p $(BUILD)/logs; status=0; half=$$(( ($(SIGNOFF_CORES) + 1) / 2 )); \
+	$(SIGNOFF) run signoff/binner.toml -j $$half > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/binner_eco1.toml --release -j $$half > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; wait $$eco || status=1; \
+	tail -1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
 
 checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final

@@ -31,7 +31,7 @@ $(CHECKS_DIR)/top/place.v: $(BUILD)/top/place.def checks/write_netlist.tcl
 		$(OPENROAD) -exit -no_splash checks/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
 		{ tail -5 $(@D)/write_netlist.log; echo "FAIL netlist: no netlist from $<"; rm -f $@; exit 1; }
 
-.PHONY: checks check-scan-partition check-scan-top check-scan-bad check-reset-rtl check-reset-bad \
+.PHONY: clock-insertion checks check-scan-partition check-scan-top check-scan-bad check-reset-rtl check-reset-bad \
 	check-vt-mix check-vt-bad check-ir check-ir-bad check-flat-timing check-flat-timing-dry \
 	check-flat-timing-bad check-clock-skew check-clock-skew-dry check-clock-skew-bad
 
@@ -255,3 +255,20 @@ checks:
 	[ -z "$$missed" ] || echo "failed checks:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# clock insertion and worst slack between the clocks, for the integration notes
+INSERTION_CORNERS := slow typical fast
+SPEF_typical := TT
+
+clock-insertion:
+	@mkdir -p $(CHECKS_DIR)/insertion && status=0 && \
+	for corner in $(INSERTION_CORNERS); do \
+		case $$corner in slow) view=SS;; typical) view=TT;; fast) view=FF;; esac; \
+		log=$(CHECKS_DIR)/insertion/$$corner.log; \
+		KIT_TCL=$(KIT_TCL_FILE) INSERTION_CORNER=$$corner INSERTION_TOP_NETLIST=$(TOP_RUN)/layout/final.v \
+			INSERTION_PARTITION_NETLIST=$(PARTITION_RUN)/layout/final.v INSERTION_TOP_SPEF=$(TOP_RUN)/parasitics/$$view.spef \
+			INSERTION_PARTITION_SPEF=$(PARTITION_RUN)/parasitics/$$view.spef INSERTION_SDC=constraints/binner.func.sdc \
+			$(STA) -no_splash -exit checks/clock_insertion.tcl > $$log 2>&1; \
+		grep -E '^(FAIL )?clock_insertion' $$log | grep -v ' done$$'; \
+		grep -q "^clock_insertion $$corner done" $$log || { tail -3 $$log; status=1; }; \
+	done; exit $$status

@@ -111,13 +111,17 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(filter-out tb/binner_tb%,$(shell cat t
 .PHONY: signoff-eco checks-eco handoff-eco ci-model-eco ci-function-eco
 
 signoff-eco: eco-src
-	$(SIGNOFF) run signoff/binner_eco1.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/binner_eco1.toml --release -j $(SIGNOFF_CORES)
 
 # The four-state reset check reads the patched RTL; the others read the
 # netlists that the sign-off runs of the partition and of the change wrote.
 checks-eco: eco-src
+	@status=0; \
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final TOP_RUN=$(ECO_RUN) CHECKS_DIR=$(ECO_DIR)/checks \
-		CHECK_RTL_FILES="$(ECO_RTL_FILES)"
+		CHECK_RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	for step in check-eco-release-bench check-eco-release-bench-bad check-eco-carry; do \
+		echo "== $$step"; $(MAKE) --no-print-directory $$step || status=1; \
+	done; exit $$status
 
 # release 1.1 views, in a folder of their own
 handoff-eco: eco-layout eco-gds
@@ -129,3 +133,52 @@ ci-model-eco: eco-src
 
 ci-function-eco: eco-src
 	$(SIGNOFF) run signoff/binner_eco1.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-eco1-function
+
+# The release 1.0 testbench, unchanged, on the changed netlists. Every
+# release 1.0 run must pass, since CLEAR needs a bit and a strobe that no
+# release 1.0 write sets.
+ECO_GATE_NETLISTS = $(ECO_RUN)/layout/final.v $(PARTITION_RUN)/layout/final.v
+ECO_RELEASE_BENCH = $(CHECK_GATE_MODELS) $(ECO_GATE_NETLISTS) tb/binner_tb_pkg.sv tb/binner_tb_stimulus_pkg.sv tb/binner_tb.sv
+ECO_RELEASE_RUNS ?= $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/binner.json"))["bench"]["plusargs"]))' | tr ' ' '@')
+ECO_PERIOD = $$(python3 -c 'import json; print(json.load(open("designs/binner.json"))["clocks"][0]["period_ns"])')
+
+# $(call gate_bench,name,files,runs)
+# The bench is built once on the netlists, and each run starts from random
+# register values. Runs go four at a time, one thread each.
+gate_bench = dir=$(ECO_DIR)/checks/$(1); rm -rf $$dir && mkdir -p $$dir && \
+	if ! $(call CHECK_GATE_BUILD,binner_tb,$(2),$$dir/obj) > $$dir/build.log 2>&1; then \
+		tail -5 $$dir/build.log; echo "FAIL $(1): the bench did not build on the netlists"; exit 1; fi; \
+	period=$(ECO_PERIOD); running=0; \
+	for run in $(3); do \
+		plusargs=$$(echo $$run | tr '@' ' '); name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g' | tr '=,' '_-'); \
+		( if $(call CHECK_GATE_RUN,$$dir/obj,$$plusargs +period_ns=$$period,1) < /dev/null > $$dir/$$name.log 2>&1 \
+			&& [ "$$(grep '^BENCH' $$dir/$$name.log | tail -1)" = "BENCH PASS" ]; then echo "PASS $(1) $$plusargs"; \
+		else echo "FAIL $(1) $$plusargs, see $$dir/$$name.log"; fi > $$dir/$$name.verdict ) & \
+		running=$$((running + 1)); if [ $$running -ge 4 ]; then wait -n; running=$$((running - 1)); fi; \
+	done; wait; \
+	cat $$dir/*.verdict; [ $$(cat $$dir/*.verdict | grep -c '^PASS') -eq $$(echo $(3) | wc -w) ]
+
+.PHONY: check-eco-release-bench check-eco-release-bench-bad check-eco-carry
+
+check-eco-release-bench:
+	@$(call gate_bench,release-bench,$(ECO_RELEASE_BENCH),$(ECO_RELEASE_RUNS))
+
+# The check must fail on the changed netlist with bit 0 of TRIANGLE_COUNT
+# held at 0.
+check-eco-release-bench-bad:
+	@mkdir -p $(ECO_DIR)/checks/bad
+	@python3 checks/bad/stuck_register.py $(ECO_RUN)/layout/final.v 'u_axi_regs.g_counter[0].count_bytes[0][0]' \
+		$(ECO_DIR)/checks/bad/final.v
+	@if ( $(call gate_bench,bad-release-bench,$(subst $(ECO_RUN)/layout/final.v,$(ECO_DIR)/checks/bad/final.v,$(ECO_RELEASE_BENCH)),+test=registers@+seed=1) ) \
+		> $(ECO_DIR)/checks/bad/release-bench.log 2>&1; then \
+		echo "check-eco-release-bench-bad: the release bench passed a stuck counter bit"; exit 1; fi
+	@grep '^FAIL bad-release-bench' $(ECO_DIR)/checks/bad/release-bench.log
+
+# A carry out of byte 1 needs 65,536 counted events, too long for the
+# sign-off bench list, so this run of the release 1.1 bench stands beside it,
+# on the changed netlists.
+ECO_BENCH = $(CHECK_GATE_MODELS) $(ECO_GATE_NETLISTS) $(addprefix $(ECO_SRC)/,tb/binner_tb_pkg.sv \
+	tb/binner_tb_stimulus_pkg.sv tb/binner_tb.sv)
+
+check-eco-carry: eco-src
+	@$(call gate_bench,carry,$(ECO_BENCH),+test=clear_carry_long@+seed=1)
