@@ -16,6 +16,89 @@ figures of both sign-off runs. The library set, the Vt mix and the static
 drop of each level are in the exit report, which a script wrote from the
 release build.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the counter clear (``COMMAND.CLEAR``, the
+interface document's section Counter clear), added to the routed top by an
+ECO with the partitions untouched. Its views come from the changed top
+(``build/eco/counter_clear/layout``): ``make handoff-eco`` writes and checks
+them with the same rules into ``build/eco/counter_clear/handoff``, and the
+stand-alone constraints of release 1.1 are committed in
+``eco/counter_clear/handoff``. The release 1.0 hand-off still builds and
+checks unchanged with ``make handoff``. The ports, pins, pin order, outline,
+keep-out, bump points and every cell of release 1.0 keep their places, so the
+abstract differs only in its obstructions and antenna figures.
+
+The change adds two flip-flops to the top, 1,941 in all, 1,863 on ``clk`` and
+78 on ``axi_clk``. The ``axi_clk`` toggle joins chain 3 and the ``clk`` copy
+joins chain 0, which changes their lengths and the polarity at their
+outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.0
+     - Release 1.1
+     - At ``scan_out`` in release 1.1
+   * - 0 (``clk``)
+     - 620
+     - 621
+     - the complement
+   * - 3 (``axi_clk``)
+     - 77
+     - 78
+     - the data shifted in
+
+Chains 1, 2 and 4 to 35 are unchanged. No chain mixes the two clocks. The
+lengths and inversions were traced by ``checks/scan_chains.py`` in the
+changed netlist, and the shift simulation pushed data through all 36 chains.
+
+The toggle and the copy sit on existing clock leaves, so the top's clock
+trees keep their buffers. Measured flat with the sign-off parasitics of the
+changed top and of the partition, the insertion delay of the top's ``clk``
+flip-flops is 448.2 to 533.9 ps (mean 492.4) at the slow corner, 346.0 to
+409.2 ps (mean 374.8) at the typical corner and 284.1 to 338.0 ps (mean
+307.8) at the fast corner. That of the ``axi_clk`` flip-flops is 458.3 to
+529.5 ps (mean 493.3), 335.1 to 386.0 ps (mean 360.2) and 262.7 to 301.3 ps
+(mean 281.7). The partitions' sinks are unchanged. Each mean lies within
+1 ps of release 1.0's.
+
+.. list-table:: Worst slack between the two clocks in release 1.1 (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk`` to ``axi_clk``, setup
+     - 421.5
+     - 640.5
+     - 749.5
+   * - ``clk`` to ``axi_clk``, hold
+     - 59.7
+     - 47.0
+     - 38.3
+   * - ``axi_clk`` to ``clk``, setup
+     - 68.2
+     - 409.5
+     - 597.2
+   * - ``axi_clk`` to ``clk``, hold
+     - 170.4
+     - 88.5
+     - 40.5
+
+The new paths between the clocks (toggle to copy, copy to toggle, the AXI
+reset to the copy and the clear into the counters) were held to at least
+46 ps of hold at the fast corner when the change was laid out, so the worst
+hold between the clocks stays on release 1.0's paths. The phase limits of
+release 1.0 therefore hold for release 1.1: the rising edge of ``axi_clk``
+may lag that of ``clk`` by at most 38 ps and lead it by at most 39 ps at the
+block's pins. These figures were made by ``make clock-insertion`` on the
+netlists of the sign-off run of the changed top (layout of commit 75ac0e8)
+and of the partition's run of release 1.0.
+
 Views
 -----
 
