@@ -16,6 +16,22 @@ binner,setup_slack_ns,0.018591
 binner,synth_cells,7710
 binner,timed_endpoints,13246
 binner,wire_length_um,175740
+binner-eco1,bench_binning_bound_cycles,2298
+binner-eco1,bench_binning_cycles,2295
+binner-eco1,bench_replay_idle_cycles,0
+binner-eco1,bench_turnaround_cycles,10
+binner-eco1,cell_area_um2,1816.1
+binner-eco1,core_area_um2,160744
+binner-eco1,die_area_um2,160744
+binner-eco1,excepted_endpoints,0
+binner-eco1,exceptions,2
+binner-eco1,hold_slack_ns,0.009604
+binner-eco1,period_ns,1.176
+binner-eco1,power_mw,280.514
+binner-eco1,setup_slack_ns,0.018084
+binner-eco1,synth_cells,7654
+binner-eco1,timed_endpoints,13254
+binner-eco1,wire_length_um,177881
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
@@ -31,4 +47,4 @@ binner_partition,power_mw,34.319
 binner_partition,setup_slack_ns,0.11777
 binner_partition,synth_cells,16648
 binner_partition,timed_endpoints,20148
-binner_partition,wire_length_um,1.6459e+05
+binner_partition,wire_length_um,164590
