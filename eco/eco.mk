@@ -182,3 +182,10 @@ ECO_BENCH = $(CHECK_GATE_MODELS) $(ECO_GATE_NETLISTS) $(addprefix $(ECO_SRC)/,tb
 
 check-eco-carry: eco-src
 	@$(call gate_bench,carry,$(ECO_BENCH),+test=clear_carry_long@+seed=1)
+
+# the change's cells among the base cells, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/final.odb
+	python3 flow/eco/picture.py --def $(ECO_LAYOUT)/final.def $(addprefix --lef ,$(call kit_list,CELL_LEFS)) \
+		--prefix eco_clear_ --out runs/eco-counter-clear.png
+	@rm -f runs/eco-counter-clear.png.svg

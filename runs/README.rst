@@ -271,3 +271,23 @@ runs-pictures`` from the release build of commit 4c75537.
      - 0
      - 13,426 and 160,744
      - ``release-1.0.rst``
+   * - E1
+     - binner, 2022023, clean checkout (base top of release 1.1)
+     - make final-partition final-top: DEF and netlists of both levels equal to the release 1.0 manifest, in 6.1 minutes
+     - +16.1 ps (flow)
+     - 0
+     - +9.4 ps fast (flow)
+     - 0
+     - 0
+     - 160,744
+     - ``eco-counter-clear.rst``
+   * - E2
+     - binner-eco1, 75ac0e8 (counter clear by ECO); sign-off lock, frozen, equiv, structure, crossings, then timing, layout and decks
+     - routed change, 46 cells added, 0 moved, 1,953 nets rerouted; sign-off checks passed
+     - +16.1 ps (flow); +18.1 ps by sign-off
+     - 0
+     - +9.3 ps fast (flow); +9.6 ps by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``eco-counter-clear.rst``

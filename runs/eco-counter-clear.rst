@@ -74,6 +74,14 @@ views. Each step saves a database.
 Results
 -------
 
+.. image:: eco-counter-clear.png
+   :alt: the change's cells (red, hold cells orange) among the base cells of the register file
+
+The picture (``make eco-picture``, from the changed DEF) shows the region of
+the register file at the west edge of the die, 32 x 30 um, with the base
+cells grey and fillers left out.
+
+
 The change on the release 1.0 database, as ``make final-eco`` made it and
 the sign-off command measured it (runs of the layout of commit 75ac0e8:
 ``--only lock,frozen,equiv,structure,crossings`` and
