@@ -87,8 +87,8 @@ counterexamples:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
-CI_STEPS := ci-model ci-function-top ci-bench-probes ci-function-partition ci-place-partition ci-check-partition \
-	ci-equiv-partition ci-early-partition ci-early-top ci-model-eco ci-function-eco
+CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-function-partition ci-place-partition \
+	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -107,10 +107,11 @@ ci-model:
 	python3 model/binner_model.py --check
 	python3 model/gen_cases.py --verify
 
-# The release 1.0 RTL and bench are locked, so their mutants are judged in
-# the release 1.1 run below, whose bench holds every release 1.0 run.
+# The release 1.0 RTL and bench are locked, and every release 1.0 bench run
+# is the first part of a release 1.1 run, so CI judges the top's function on
+# release 1.1 (ci-function-eco) and keeps this step for a run by hand.
 ci-function-top:
-	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_DIR)/binner-function
+	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
 ci-bench-probes: bench-probes
 

@@ -132,7 +132,7 @@ ci-model-eco: eco-src
 	cd $(ECO_SRC) && python3 model/binner_model.py --check && python3 model/gen_cases.py --verify
 
 ci-function-eco: eco-src
-	$(SIGNOFF) run signoff/binner_eco1.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-eco1-function
+	$(SIGNOFF) run signoff/binner_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-eco1-function
 
 # The release 1.0 testbench, unchanged, on the changed netlists. Every
 # release 1.0 run must pass, since CLEAR needs a bit and a strobe that no
