@@ -291,3 +291,13 @@ runs-pictures`` from the release build of commit 4c75537.
      - 0
      - 160,744
      - ``eco-counter-clear.rst``
+   * - C6
+     - all three, 65c39ae (release 1.1 candidate), clean checkout
+     - make signoff: SIGNOFF PASS binner_partition (29) and binner (30); binner-eco1 --release FAIL on record alone (no row for binning_excess_cycles), 30 checks passed
+     - +117.8 ps, +18.6 ps, +18.1 ps
+     - 0
+     - +15.9 ps, +9.0 ps, +9.6 ps fast
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``release-1.1.rst``

@@ -171,3 +171,25 @@ in half-cycle frames that the checker marks as races. That trace was not
 replayed in the simulator, so the attempt counts as failed and gives no
 evidence either way. The counts come from scratch copies and were not taken by
 the sign-off command.
+
+Release 1.1
+-----------
+
+The mutant check of the release 1.1 sign-off run (clean checkout of commit
+65c39ae, ``binner-eco1``) drew its mutants from the patched RTL. It caught
+27 of 30 and 20 of 20 control mutants, two of those by the bench's watchdog
+(a partition's write target held, a FIFO pointer bit stuck), proved one
+equal and set one aside by rule (a clock gate's test pin, scan mode only).
+Three survived, the same changes as release 1.0's top 7, 15 and 26 under the
+numbers of this draw::
+
+   7,all,survived,,"rtl/axi_regs.sv:349: u_axi_regs.read_word[5] stuck at 0 in 'read_word == COVERAGE_LO', in the logic of u_axi_regs.coverage_hi (Yosys's $eq, pin A, bit 5 of 10)"
+   15,all,survived,,"rtl/coverage.sv:42: u_bbox.out_width[2] stuck at 0 in 'offset < columns', in the logic of u_coverage.most_bins_less_one (Yosys's $lt, pin B, bit 2 of 3)"
+   27,all,survived,,"rtl/slice_flags.sv:37: u_partition_6.u_flags.g_buffer[0].g_bin[40].g_slice[3].hit stuck at 0 in 'flag <= hit;', in the logic of u_partition_6.u_flags.g_buffer[0].g_bin[40].g_slice[3].flag"
+
+The table of survivors above gives why each stays: 7 reloads
+``COVERAGE_HI`` with bits that stay 0 for any run a bench can make, 15 was
+proved equal by the equivalence tool, and 27, release 1.0's top 26, is
+argued there. Their reasons do not depend on the clear. The mutant 98 of
+release 1.0's draw is not in this draw; the run that catches it from any
+start state is described above.

@@ -20,6 +20,7 @@ binner-eco1,bench_binning_bound_cycles,2298
 binner-eco1,bench_binning_cycles,2295
 binner-eco1,bench_replay_idle_cycles,0
 binner-eco1,bench_turnaround_cycles,10
+binner-eco1,binning_excess_cycles,-3
 binner-eco1,cell_area_um2,1816.1
 binner-eco1,core_area_um2,160744
 binner-eco1,die_area_um2,160744
