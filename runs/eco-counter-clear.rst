@@ -173,3 +173,19 @@ What failed on the way
   nets now have names apart.
 - ``[frozen]`` listed the removed fillers under ``except``, and the check
   failed because placement does not count fillers. The entry was removed.
+- The patched bench first ran every test from the one ``initial`` block of
+  release 1.0. The simulator inlines each task into the process that calls
+  it, so that block became a routine of about 102,000 lines of C++ (44,000
+  at release 1.0), which took 14 minutes to compile, three times over in the
+  function checks. CI took 46 minutes (2,781 s measured by step on a fresh
+  clone of commit eb61b4a: 2,257 s in the change's function checks, 524 s in
+  all the others). From commit c4f0015 each run executes in a process of
+  its own. The largest routine is then 12,000 lines and the bench compiles
+  in 98 s at four jobs. All twelve sign-off runs print the same lines as
+  before, cycle counts and figures included. On the development build the
+  sign-off command's lock, design, bench, coverage, gate-level and mutant
+  checks passed with it (mutants 27 of 30 with the same survivors 7, 15 and
+  27, control 20 of 20), and so did ``clear_carry_long`` on the changed
+  netlists. The steps of ``make ci`` on a fresh clone of commit c4f0015
+  then took 1,222 s in all, 768 s of it in the change's function checks,
+  with the release run's own checks beside them on the same machine.
