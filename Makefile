@@ -14,9 +14,13 @@ RTL := $(wildcard rtl/*.sv)
 # rewritten only when that hash changes. Stages depend on their stamp, so
 # they rerun on a change of content and never on a change of date alone.
 STAMPS := $(BUILD)/stamps
+# Each make writes the new hash to a file of its own (the shell's process
+# number) and moves it over the stamp, so that two makes reading one build
+# folder never compare a half-written hash.
 # $(call stamp,name,files,words)
-stamp = $(shell mkdir -p $(STAMPS) && { echo '$(3)'; cat $(sort $(2)) /dev/null; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).next && \
-	if cmp -s $(STAMPS)/$(1).next $(STAMPS)/$(1); then rm $(STAMPS)/$(1).next; else mv $(STAMPS)/$(1).next $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
+stamp = $(shell mkdir -p $(STAMPS) && next=$(STAMPS)/$(1).next.$$$$ && \
+	{ echo '$(3)'; cat $(sort $(2)) /dev/null; } | sha256sum | cut -c1-64 > $$next && \
+	if cmp -s $$next $(STAMPS)/$(1); then rm $$next; else mv $$next $(STAMPS)/$(1); fi)$(STAMPS)/$(1)
 
 # a list of the kit's views, read when a recipe runs
 kit_list = $(shell sed -n 's/^$(1) := //p' $(KIT_DIR)/kit.mk)
