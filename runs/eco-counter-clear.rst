@@ -188,4 +188,6 @@ What failed on the way
   27, control 20 of 20), and so did ``clear_carry_long`` on the changed
   netlists. The steps of ``make ci`` on a fresh clone of commit c4f0015
   then took 1,222 s in all, 768 s of it in the change's function checks,
-  with the release run's own checks beside them on the same machine.
+  with the release run's own checks beside them on the same machine, and
+  ``.ci/run`` on commit 084f2a1, with an empty home folder and nothing
+  beside it, passed all ten steps in 1,084 s.
