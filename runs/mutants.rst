@@ -175,8 +175,9 @@ the sign-off command.
 Release 1.1
 -----------
 
-The mutant check of the release 1.1 sign-off run (clean checkout of commit
-65c39ae, ``binner-eco1``) drew its mutants from the patched RTL. It caught
+The mutant check of the release 1.1 sign-off runs (clean checkouts of
+commits 65c39ae and eb61b4a, ``binner-eco1``) drew its mutants from the
+patched RTL. Each run caught
 27 of 30 and 20 of 20 control mutants, two of those by the bench's watchdog
 (a partition's write target held, a FIFO pointer bit stuck), proved one
 equal and set one aside by rule (a clock gate's test pin, scan mode only).
@@ -192,4 +193,7 @@ The table of survivors above gives why each stays: 7 reloads
 proved equal by the equivalence tool, and 27, release 1.0's top 26, is
 argued there. Their reasons do not depend on the clear. The mutant 98 of
 release 1.0's draw is not in this draw; the run that catches it from any
-start state is described above.
+start state is described above. In the release run of eb61b4a the base
+top's own check, with the release 1.0 bench, let control mutant 98 survive
+and passed with 19 of 20, as that bench catches it only from some start
+states.
