@@ -202,8 +202,12 @@ printed lines (``runs/eco-counter-clear.rst``, section What failed on the
 way). The sign-off command's lock, design, bench, coverage, gate-level and
 mutant checks of ``binner-eco1`` and ``clear_carry_long`` on the changed
 netlists passed with it on the development build, whose DEF and netlists
-are the release's. The full ``make signoff`` has not been repeated on that
-commit.
+are the release's. On commit 3ddf9e1, ``signoff run
+signoff/binner_eco1.toml --release -j 14`` on that build then ended in
+``SIGNOFF PASS binner-eco1: 31 passed; not applicable: antenna, rebuilt,
+faults`` with the same figures, in 2,023 s, drc the last check. The full
+``make signoff`` from a clean checkout has not been repeated on these
+commits.
 
 Not checked
 -----------
