@@ -1,9 +1,13 @@
 # gatesyn tools/synth.tcl LEVEL OUT_DIR THREADS [BLACKBOX..]
-# Run from the repository root, after the kit is built.
+# Run from the repository root, after the kit is built. SYNTH_KIT names the
+# kit set-up (default build/kit/kit.tcl) and SYNTH_SDC the constraints
+# (default constraints/LEVEL.func.sdc).
 
 lassign $argv level out_dir threads
 set boxes [lrange $argv 3 end]
-source build/kit/kit.tcl
+set kit_tcl [expr {[info exists ::env(SYNTH_KIT)] ? $::env(SYNTH_KIT) : "build/kit/kit.tcl"}]
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$level.func.sdc"}]
+source $kit_tcl
 file mkdir $out_dir
 
 set_thread_count $threads
@@ -43,7 +47,7 @@ set read_options [list -top $level]
 foreach box $boxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
 link_design
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the registers' mean clock arrival at sign-off.
 # A zero network latency makes the estimate count them so too, where it

@@ -3,7 +3,8 @@ SYNTH := gatesyn
 SYNTH_THREADS := 3
 SYNTH_SCRIPT := tools/synth.tcl
 # $(call SYNTH_RUN,level,out_dir,black_boxes)
-SYNTH_RUN = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1
+# SYNTH_GRADE is empty, or _900 for the 900 MHz grade's constraints.
+SYNTH_RUN = SYNTH_KIT=$(abspath $(KIT_DIR))/kit.tcl SYNTH_SDC=constraints/$(1)$(SYNTH_GRADE).func.sdc $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1
 
 # place and route
 PNR := laypnr
