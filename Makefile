@@ -5,6 +5,16 @@ include tools/tools.mk
 include tools/check.mk
 
 BUILD := build
+
+# speed grade
+# GRADE=900 builds the 900 MHz grade of release 1.2: the function of release
+# 1.1 at clk 1.111 ns, with the constraints, limits and configurations named
+# with _900, in a build folder of its own (the targets ending in -900 run
+# make GRADE=900 BUILD=build/grade_900). Without GRADE, the 850 MHz releases
+# are built.
+GRADE ?=
+G := $(if $(GRADE),_$(GRADE))
+SYNTH_GRADE := $(G)
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 RTL := $(wildcard rtl/*.sv)
@@ -62,12 +72,19 @@ $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH
 include tools/equiv.mk
 
 # layout
+# The grade's top is synthesized from the sources of release 1.1 (make
+# eco-src), which hold the counter clear.
+ifneq ($(GRADE),)
+TOP_NETLIST := $(BUILD)/eco/counter_clear/synth/synth.v
+endif
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 include flow/handoff.mk
 include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
+include flow/grade/start.mk
+include flow/grade/grade.mk
 
 # small pictures for the README and the run records, from the routed top and the placed partition
 .PHONY: runs-pictures
@@ -140,13 +157,23 @@ ci-early-top: synth-top
 # on the partition and then on the top, and the project's own checks follow.
 # The counter clear of release 1.1 is made on the routed top and signed off
 # at its release bars. The two tops' sign-off runs need only the partition's
-# and go side by side, each on half the cores.
+# and go side by side, each on half the cores. Release 1.2, the 900 MHz
+# grade, is built in its own folder; release 1.1's routed top and partition
+# are the start of its frozen face, so they are built first. RELEASE=1.2
+# runs only what release 1.2 needs, and RELEASE=1.1 only releases 1.0 and
+# 1.1; without RELEASE every release is built and signed off.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
 SIGNOFF_CORES := 8
-SIGNOFF_STEPS := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
+RELEASE ?=
+SIGNOFF_STEPS_850 := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
+SIGNOFF_STEPS_900 := final-partition-900 final-top-900 signoff-grade checks-final-900
+SIGNOFF_STEPS := $(if $(filter 1.2,$(RELEASE)),final-partition final-top final-eco $(SIGNOFF_STEPS_900),\
+	$(SIGNOFF_STEPS_850) $(if $(filter 1.0 1.1,$(RELEASE)),,$(SIGNOFF_STEPS_900)))
 
-.PHONY: signoff $(SIGNOFF_STEPS) signoff-top signoff-eco handoff
+# Targets that end in -900 stay off the phony list, which would hide them
+# from the pattern rule of the grade.
+.PHONY: signoff $(filter-out %-900,$(SIGNOFF_STEPS)) signoff-top signoff-eco signoff-grade handoff
 
 signoff:
 	@passed=0; failed=0; missed=""; \
@@ -160,10 +187,10 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-partition:
-	$(SIGNOFF) run signoff/binner_partition.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/binner_partition$(G).toml -j $(SIGNOFF_CORES)
 
 signoff-top:
-	$(SIGNOFF) run signoff/binner.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/binner$(G).toml $(if $(G),--release) -j $(SIGNOFF_CORES)
 
 # Both runs start from one recipe, not two makes, so that no two makes share
 # the build folder's stamps.
@@ -173,6 +200,17 @@ signoff-tops: eco-src
 	$(SIGNOFF) run signoff/binner_eco1.toml --release -j $$half > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; wait $$eco || status=1; \
 	tail -1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
+
+# The grade's top is timed with the partition's views, not with its
+# sign-off run, so the two levels' runs go side by side: the partition on a
+# third of the cores, the top, with the release bars, on the rest.
+signoff-grade: eco-src-900
+	@mkdir -p $(BUILD)/logs; status=0; third=$$(( ($(SIGNOFF_CORES) + 2) / 3 )); \
+	$(SIGNOFF) run signoff/binner_partition_900.toml -j $$third > $(BUILD)/logs/signoff-partition-900.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/binner_900.toml --release -j $$(( $(SIGNOFF_CORES) - third )) \
+		> $(BUILD)/logs/signoff-top-900.log 2>&1 & top=$$!; \
+	wait $$partition || status=1; wait $$top || status=1; \
+	tail -1 $(BUILD)/logs/signoff-partition-900.log $(BUILD)/logs/signoff-top-900.log; exit $$status
 
 checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final

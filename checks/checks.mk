@@ -110,8 +110,8 @@ check-vt-bad:
 	@grep -q 'SLVT instances' $(CHECKS_BAD)/vt.log && grep -q 'RVT under' $(CHECKS_BAD)/vt.log
 
 # static IR drop of both levels
-IR_LEVELS = partition=$(PARTITION_RUN)/report.json=signoff/binner_partition.limits.toml \
-	top=$(TOP_RUN)/report.json=signoff/binner.limits.toml
+IR_LEVELS = partition=$(PARTITION_RUN)/report.json=signoff/binner_partition$(G).limits.toml \
+	top=$(TOP_RUN)/report.json=signoff/binner$(G).limits.toml
 
 check-ir:
 	@python3 checks/ir_sum.py $(IR_LEVELS)
@@ -120,8 +120,8 @@ check-ir:
 check-ir-bad:
 	@python3 checks/bad/ir_reports.py $(CHECKS_BAD)/ir
 	@for top in top_over top_missing; do \
-		if python3 checks/ir_sum.py partition=$(CHECKS_BAD)/ir/partition.json=signoff/binner_partition.limits.toml \
-			top=$(CHECKS_BAD)/ir/$$top.json=signoff/binner.limits.toml > $(CHECKS_BAD)/ir_$$top.log; then \
+		if python3 checks/ir_sum.py partition=$(CHECKS_BAD)/ir/partition.json=signoff/binner_partition$(G).limits.toml \
+			top=$(CHECKS_BAD)/ir/$$top.json=signoff/binner$(G).limits.toml > $(CHECKS_BAD)/ir_$$top.log; then \
 			echo "check-ir-bad: $$top passed"; exit 1; fi; \
 		grep '^FAIL' $(CHECKS_BAD)/ir_$$top.log; \
 	done
@@ -140,7 +140,7 @@ flat_timing = mkdir -p $(1) && rm -f $(1)/*.log && \
 	{ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),echo $(mode) $(corner) $(SPEF_$(corner));)) } | \
 	xargs -P $(FLAT_SESSIONS) -L 1 sh -c 'KIT_TCL=$(KIT_TCL_FILE) FLAT_MODE=$$0 FLAT_CORNER=$$1 \
 		FLAT_TOP_NETLIST=$(2) FLAT_PARTITION_NETLIST=$(3) FLAT_TOP_SPEF=$(4)/$$2.spef \
-		FLAT_PARTITION_SPEF=$(5)/$$2.spef FLAT_SDC=constraints/binner.$$0.sdc FLAT_CLOCK_TREE=$(6) \
+		FLAT_PARTITION_SPEF=$(5)/$$2.spef FLAT_SDC=constraints/binner$(G).$$0.sdc FLAT_CLOCK_TREE=$(6) \
 		FLAT_REPORT=$(1)/$$0_$$1 $(STA) -no_splash -exit checks/flat_timing.tcl > $(1)/$$0_$$1.log 2>&1; true'; \
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -219,16 +219,16 @@ clock_skew = mkdir -p $(1) && status=0 && \
 check-clock-skew:
 	@status=0; \
 	( $(call snapshot,$(PARTITION_RUN),$(CHECKS_DIR)/skew/partition) && \
-	$(call clock_skew,$(CHECKS_DIR)/skew,partition,binner_partition,$(CHECKS_DIR)/skew/partition/final.v,$(CHECKS_DIR)/skew/partition,constraints/binner_partition.func.sdc,,1) ) || status=1; \
+	$(call clock_skew,$(CHECKS_DIR)/skew,partition,binner_partition,$(CHECKS_DIR)/skew/partition/final.v,$(CHECKS_DIR)/skew/partition,constraints/binner_partition$(G).func.sdc,,1) ) || status=1; \
 	( $(call snapshot,$(TOP_RUN),$(CHECKS_DIR)/skew/top) && \
-	$(call clock_skew,$(CHECKS_DIR)/skew,top,binner,$(CHECKS_DIR)/skew/top/final.v,$(CHECKS_DIR)/skew/top,constraints/binner.func.sdc,$(PARTITION_VIEW_DIR)/binner_partition_VIEW.lib,1) ) || status=1; \
+	$(call clock_skew,$(CHECKS_DIR)/skew,top,binner,$(CHECKS_DIR)/skew/top/final.v,$(CHECKS_DIR)/skew/top,constraints/binner$(G).func.sdc,$(PARTITION_VIEW_DIR)/binner_partition_VIEW.lib,1) ) || status=1; \
 	exit $$status
 
 check-clock-skew-dry: $(ESTIMATE_DIR)/partition/SS.spef $(ESTIMATE_DIR)/top/SS.spef $(CHECKS_DIR)/top/place.v
 	@echo "dry run on placed databases with estimated parasitics and no clock tree"
 	@status=0; \
-	( $(call clock_skew,$(CHECKS_DIR)/skew-dry,partition,binner_partition,$(BUILD)/partition/2_place.v,$(ESTIMATE_DIR)/partition,constraints/binner_partition.func.sdc,,0) ) || status=1; \
-	( $(call clock_skew,$(CHECKS_DIR)/skew-dry,top,binner,$(CHECKS_DIR)/top/place.v,$(ESTIMATE_DIR)/top,constraints/binner.func.sdc,$(PARTITION_VIEW_DIR)/binner_partition_VIEW.lib,0) ) || status=1; \
+	( $(call clock_skew,$(CHECKS_DIR)/skew-dry,partition,binner_partition,$(BUILD)/partition/2_place.v,$(ESTIMATE_DIR)/partition,constraints/binner_partition$(G).func.sdc,,0) ) || status=1; \
+	( $(call clock_skew,$(CHECKS_DIR)/skew-dry,top,binner,$(CHECKS_DIR)/top/place.v,$(ESTIMATE_DIR)/top,constraints/binner$(G).func.sdc,$(PARTITION_VIEW_DIR)/binner_partition_VIEW.lib,0) ) || status=1; \
 	exit $$status
 
 # The check must fail on constraints that define no clock.
@@ -267,7 +267,7 @@ clock-insertion:
 		log=$(CHECKS_DIR)/insertion/$$corner.log; \
 		KIT_TCL=$(KIT_TCL_FILE) INSERTION_CORNER=$$corner INSERTION_TOP_NETLIST=$(TOP_RUN)/layout/final.v \
 			INSERTION_PARTITION_NETLIST=$(PARTITION_RUN)/layout/final.v INSERTION_TOP_SPEF=$(TOP_RUN)/parasitics/$$view.spef \
-			INSERTION_PARTITION_SPEF=$(PARTITION_RUN)/parasitics/$$view.spef INSERTION_SDC=constraints/binner.func.sdc \
+			INSERTION_PARTITION_SPEF=$(PARTITION_RUN)/parasitics/$$view.spef INSERTION_SDC=constraints/binner$(G).func.sdc \
 			$(STA) -no_splash -exit checks/clock_insertion.tcl > $$log 2>&1; \
 		grep -E '^(FAIL )?clock_insertion' $$log | grep -v ' done$$'; \
 		grep -q "^clock_insertion $$corner done" $$log || { tail -3 $$log; status=1; }; \

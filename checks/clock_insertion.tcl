@@ -87,6 +87,13 @@ if {$read == 0} {
 
 # slack between the two clocks
 # An offset of axi_clk against clk at the pins moves these paths one for one.
+# Constraints that carry the phase window in the uncertainty between the
+# clocks (the 900 MHz grade's) have it taken out here, so that each slack is
+# the offset that the paths allow: the uncertainty of the clocks themselves
+# stays.
+foreach {from to} {clk axi_clk axi_clk clk} {
+  unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup -hold
+}
 foreach {launch capture} {clk axi_clk axi_clk clk} {
   foreach {delay check} {max setup min hold} {
     set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \

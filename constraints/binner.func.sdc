@@ -1,7 +1,12 @@
 set constraints [file dirname [info script]]
 
 # core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# 1176 ps (850 MHz); the constraints of the 900 MHz grade set clk_period
+# to 1111 ps before they read this file
+if {![info exists clk_period]} {
+    set clk_period 1176
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI clock
 # The chip's divider drives axi_clk at half the core rate, with rising edges

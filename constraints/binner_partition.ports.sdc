@@ -47,8 +47,13 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set raster_outputs [get_ports {rast_valid rast_data[*]}]
 set_output_delay {*}$outside -max 500 $raster_outputs
 set_output_delay {*}$outside -min 0 $raster_outputs
-set_input_delay {*}$outside -max 500 [get_ports rast_ready]
-set_input_delay {*}$outside -min 0 [get_ports rast_ready]
+# The ready takes the same budget unless the grade's constraints set
+# ready_delay (maximum and minimum, ps) before reading this file.
+if {![info exists ready_delay]} {
+    set ready_delay {500 0}
+}
+set_input_delay {*}$outside -max [lindex $ready_delay 0] [get_ports rast_ready]
+set_input_delay {*}$outside -min [lindex $ready_delay 1] [get_ports rast_ready]
 
 # scan
 # The top's scan budget plus 350 ps for the top's buffered wire between its

@@ -8,7 +8,7 @@
 HANDOFF_SOURCE := $(TOP_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)-work
-HANDOFF_SDC_DIR := $(if $(filter $(TOP_DIR),$(HANDOFF_SOURCE)),constraints/handoff,$(HANDOFF_WORK)/constraints)
+HANDOFF_SDC_DIR := $(if $(filter $(TOP_DIR),$(HANDOFF_SOURCE)),constraints/handoff$(if $(G),/grade$(G)),$(HANDOFF_WORK)/constraints)
 HANDOFF_BUMPS := $(TOP_BUMPS)
 TOP_VIEWS := $(HANDOFF_SOURCE)/views
 
@@ -56,17 +56,17 @@ $(HANDOFF_CELL_ANTENNA): flow/handoff/cell_antenna.py $(KIT_STAMP) | $(KIT_DIR)/
 		$(addprefix --gds ,$(call kit_list,CELL_GDS)) --out $@.part && mv $@.part $@
 
 # abstract, timing models and parasitics, one session a corner and mode
-TOP_VIEWS_STAMP := $(call stamp,top-views,$(TOP_COMMON) $(TOP_CONSTRAINTS) constraints/binner.shift.sdc \
+TOP_VIEWS_STAMP := $(call stamp,top-views,$(TOP_COMMON) $(TOP_CONSTRAINTS) constraints/binner$(G).shift.sdc \
 	flow/top/views.tcl flow/top/clocks.tcl $(wildcard tools/hooks/top_parasitics.tcl),$(PNR_RUN))
 
 $(HANDOFF_FUNC_MODELS): $(TOP_VIEWS)/binner_%.lib: $(TOP_VIEWS_STAMP) $(HANDOFF_SOURCE)/final.odb $(HANDOFF_BUMPS) \
 		$(HANDOFF_CELL_ANTENNA)
-	@$(call handoff_run,flow/top/views.tcl,views_$*,MODE=func CORNER=$* TOP_SDC=constraints/binner.func.sdc)
+	@$(call handoff_run,flow/top/views.tcl,views_$*,MODE=func CORNER=$* TOP_SDC=constraints/binner$(G).func.sdc)
 	@grep '^views: ' $(HANDOFF_WORK)/logs/views_$*.log || true
 
 # The shift session reads the parasitics of the functional one.
 $(HANDOFF_SHIFT_MODELS): $(TOP_VIEWS)/binner_shift_%.lib: $(TOP_VIEWS)/binner_%.lib
-	@$(call handoff_run,flow/top/views.tcl,views_shift_$*,MODE=shift CORNER=$* TOP_SDC=constraints/binner.shift.sdc)
+	@$(call handoff_run,flow/top/views.tcl,views_shift_$*,MODE=shift CORNER=$* TOP_SDC=constraints/binner$(G).shift.sdc)
 
 # The parasitics are written ahead of the model in the same session, so
 # rules that read them depend on the model.
@@ -77,7 +77,7 @@ $(TOP_VIEWS)/binner.lef: $(TOP_VIEWS)/binner_SS.lib ;
 # Each file resolves the sign-off constraints of one mode on the routed top
 # at one corner, so it changes with the layout. The base build's files are
 # generated into the repository and committed with it.
-HANDOFF_SDC_STAMP := $(call stamp,handoff-sdc,$(TOP_COMMON) $(TOP_CONSTRAINTS) constraints/binner.shift.sdc \
+HANDOFF_SDC_STAMP := $(call stamp,handoff-sdc,$(TOP_COMMON) $(TOP_CONSTRAINTS) constraints/binner$(G).shift.sdc \
 	$(HANDOFF_RESOLVE) flow/top/clocks.tcl,$(PNR_RUN))
 
 # $(call handoff_rules,mode,corner)
@@ -85,14 +85,14 @@ define handoff_rules
 $(HANDOFF_SDC_DIR)/binner.$(1).$(2).sdc: $(HANDOFF_SDC_STAMP) $(HANDOFF_SOURCE)/final.odb $(TOP_VIEWS)/binner_$(2).lib
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,$(HANDOFF_RESOLVE),resolve_$(1)_$(2),CORNER=$(2) \
-		SIGNOFF_SDC=constraints/binner.$(1).sdc TOP_SPEF=$(TOP_VIEWS)/binner_$(2).spef HANDOFF_SDC=$$@)
+		SIGNOFF_SDC=constraints/binner$(G).$(1).sdc TOP_SPEF=$(TOP_VIEWS)/binner_$(2).spef HANDOFF_SDC=$$@)
 
 # slacks: the routed top with either constraint set, and the timing model
-$(HANDOFF_WORK)/figures/signoff.$(1).$(2).txt: $(TOP_VIEWS)/binner_$(2).lib $(TOP_CONSTRAINTS) constraints/binner.$(1).sdc \
+$(HANDOFF_WORK)/figures/signoff.$(1).$(2).txt: $(TOP_VIEWS)/binner_$(2).lib $(TOP_CONSTRAINTS) constraints/binner$(G).$(1).sdc \
 		flow/handoff/slack.tcl
 	@mkdir -p $$(@D)
 	@$$(call handoff_run,flow/handoff/slack.tcl,signoff_$(1)_$(2),DESIGN_VIEW=routed CORNER=$(2) \
-		SDC=constraints/binner.$(1).sdc TOP_SPEF=$(TOP_VIEWS)/binner_$(2).spef FIGURES=$$@)
+		SDC=constraints/binner$(G).$(1).sdc TOP_SPEF=$(TOP_VIEWS)/binner_$(2).spef FIGURES=$$@)
 
 $(HANDOFF_WORK)/figures/handoff.$(1).$(2).txt: $(HANDOFF_SDC_DIR)/binner.$(1).$(2).sdc flow/handoff/slack.tcl
 	@mkdir -p $$(@D)

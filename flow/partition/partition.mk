@@ -2,7 +2,7 @@
 
 PARTITION_DIR := $(BUILD)/partition
 PARTITION_NETLIST := $(SYNTH_DIR)/binner_partition/synth.v
-PARTITION_SDC := constraints/binner_partition.func.sdc
+PARTITION_SDC := constraints/binner_partition$(G).func.sdc
 PARTITION_THREADS := 4
 PARTITION_VIEWS := $(PARTITION_DIR)/views
 OPENROAD ?= openroad
@@ -14,8 +14,8 @@ PARTITION_ENV := PARTITION_SETTINGS=flow/partition/settings.tcl PARTITION_FLOW=f
 	RESULTS=$(PARTITION_DIR) REPORTS=$(PARTITION_DIR)/reports VIEWS=$(PARTITION_VIEWS)
 
 PARTITION_COMMON := flow/partition/settings.tcl flow/scripts/read_kit.tcl tools/tools.mk $(KIT_STAMP)
-PARTITION_CONSTRAINTS := $(wildcard constraints/binner_partition.*.sdc constraints/derates.sdc \
-	constraints/drivers.sdc constraints/memories.sdc)
+PARTITION_CONSTRAINTS := $(sort $(wildcard constraints/binner_partition.*.sdc constraints/derates.sdc \
+	constraints/drivers.sdc constraints/memories.sdc) $(PARTITION_SDC))
 
 # $(call partition_stage,script,log,settings)
 # The stage's outputs are removed when it fails, so that make runs it again.
@@ -103,7 +103,7 @@ $(PARTITION_VIEWS)/binner_partition.lef: $(PARTITION_VIEWS)/binner_partition_SS.
 
 # floorplan and scan targets
 PARTITION_CHECK_ENV := CHECK_SETTINGS=flow/partition/settings.tcl KIT_TCL=$(KIT_DIR)/kit.tcl \
-	CHECK_LIMITS=signoff/binner_partition.limits.toml
+	CHECK_LIMITS=signoff/binner_partition$(G).limits.toml
 
 check-partition: $(PARTITION_DIR)/2_place.odb
 	@$(PARTITION_CHECK_ENV) FLOORPLAN_DEF=$(PARTITION_DIR)/1_floorplan.def PLACED_DEF=$(PARTITION_DIR)/2_place.def \

@@ -2,10 +2,10 @@
 
 TOP_DIR := $(BUILD)/top
 TOP_NETLIST ?= $(SYNTH_DIR)/binner/synth.v
-TOP_SDC := constraints/binner.func.sdc
+TOP_SDC := constraints/binner$(G).func.sdc
 TOP_THREADS := 4
 TOP_PARTITION_VIEWS ?= $(BUILD)/partition/views
-TOP_LIMITS := signoff/binner.limits.toml
+TOP_LIMITS := signoff/binner$(G).limits.toml
 OPENROAD ?= openroad
 
 TOP_ENV := KIT_TCL=$(KIT_DIR)/kit.tcl TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
