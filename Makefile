@@ -109,7 +109,7 @@ SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
 CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-function-partition ci-place-partition \
-	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top
+	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top ci-early-grade-partition ci-early-grade-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -151,6 +151,16 @@ ci-early-partition: place-partition
 
 ci-early-top: synth-top
 	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/synth/binner/synth.v -j $(CI_CORES) --out $(CI_DIR)/binner-early
+
+# the 900 MHz grade: its partition placed in the grade's folder, and its top
+# from the synthesis of release 1.1's sources at the grade's clocks
+ci-early-grade-partition: place-partition-900
+	$(SIGNOFF) run signoff/binner_partition_900.toml --early $(BUILD)/grade_900/partition/2_place.def -j $(CI_CORES) \
+		--out $(CI_DIR)/binner_partition_900-early
+
+ci-early-grade-top: eco-synth-900
+	$(SIGNOFF) run signoff/binner_900.toml --early $(BUILD)/grade_900/eco/counter_clear/synth/synth.v -j $(CI_CORES) \
+		--out $(CI_DIR)/binner_900-early
 
 # whole build and sign-off, outside CI
 # Every level is built from its synthesis to GDS, the sign-off command runs
