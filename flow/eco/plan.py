@@ -1,11 +1,3 @@
-"""Plan of a functional ECO on a routed netlist.
-
-Reads the change (eco/NAME/change.json), the routed netlist of the base
-build and the synthesis of the patched RTL, and writes the edits as Tcl
-lists for the layout stage. Objects are found by the registers' names of
-the patched RTL, never by the gate or net names of one synthesis run.
-"""
-
 import argparse
 import collections
 import json
