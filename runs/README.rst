@@ -302,7 +302,7 @@ runs-pictures`` from the release build of commit 4c75537.
      - 13,426 and 160,744
      - ``release-1.1.rst``
    * - C7
-     - all three, eb61b4a (release 1.1, tag v1.1), clean checkout
+     - all three, eb61b4a (release 1.1), clean checkout
      - make signoff: SIGNOFF PASS binner_partition (29), binner (30) and binner-eco1 --release (31), own checks of both tops after, in 3 h 18 min; make handoff-eco
      - +117.8 ps, +18.6 ps, +18.1 ps; flat +72.3 ps and +68.2 ps
      - 0

@@ -1,7 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 4c75537, tagged ``v1.0``. A clean checkout of it, with
+Release 1.0 is commit 4c75537 (labelled ``v1.0`` where the tag exists: tags do
+not travel with a clone, so the commit names the release). A clean checkout
+of it, with
 ``build`` linked to an empty folder, ran ``make signoff``, then ``signoff
 run --release`` at both levels on that build, each with its own output
 folder, and ``make handoff``. The later commits change documents and run

@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 is release 1.0 plus the counter clear, added by the ECO of
-``runs/eco-counter-clear.rst``. Its release commit is eb61b4a (tag
-``v1.1``). A clean checkout of that commit, with ``build`` linked to an
+``runs/eco-counter-clear.rst``. Its release commit is eb61b4a (labelled
+``v1.1`` where the tag exists; the commit names the release). A clean checkout of that commit, with ``build`` linked to an
 empty folder, ran ``make signoff`` with ``SIGNOFF_CORES=12``. That rebuilt
 the partition and the base top from RTL, made the change on the routed base
 top, ran the sign-off command on the partition and then on the base top and
