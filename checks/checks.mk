@@ -93,7 +93,7 @@ check-reset-bad:
 VT_NETLISTS = partition/synth=binner_partition=$(SYNTH_DIR)/binner_partition/synth.v \
 	partition/place=binner_partition=$(BUILD)/partition/2_place.v \
 	partition/final=binner_partition=$(PARTITION_RUN)/layout/final.v \
-	top/synth=binner=$(SYNTH_DIR)/binner/synth.v \
+	top/synth=binner=$(TOP_NETLIST) \
 	top/place=binner=$(CHECKS_DIR)/top/place.v \
 	top/final=binner=$(TOP_RUN)/layout/final.v
 
