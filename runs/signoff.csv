@@ -49,3 +49,19 @@ binner_partition,setup_slack_ns,0.11777
 binner_partition,synth_cells,16648
 binner_partition,timed_endpoints,20148
 binner_partition,wire_length_um,164590
+binner_partition_900,bench_binning_bound_cycles,2298
+binner_partition_900,bench_binning_cycles,2295
+binner_partition_900,bench_replay_idle_cycles,0
+binner_partition_900,bench_turnaround_cycles,10
+binner_partition_900,cell_area_um2,3239.95
+binner_partition_900,core_area_um2,12926
+binner_partition_900,die_area_um2,13426.1
+binner_partition_900,excepted_endpoints,0
+binner_partition_900,exceptions,2
+binner_partition_900,hold_slack_ns,0.015759
+binner_partition_900,period_ns,1.111
+binner_partition_900,power_mw,36.2539
+binner_partition_900,setup_slack_ns,0.071045
+binner_partition_900,synth_cells,16644
+binner_partition_900,timed_endpoints,20148
+binner_partition_900,wire_length_um,161992
