@@ -14,7 +14,8 @@ The ports, word formats, registers, close rules and port latencies are given
 in the interface document and are not repeated here. This specification
 describes release 1.1, which is release 1.0 with one more command, the
 counter clear (``COMMAND.CLEAR``). It is added to the routed top of release
-1.0 by an ECO, and the partitions are not changed.
+1.0 by an ECO, and the partitions are not changed. Release 1.2 is the same
+function at 900 MHz (section Timing budgets, 900 MHz grade).
 
 Function
 --------
@@ -396,6 +397,39 @@ SRAM hold
   Every macro input needs 50 ps of hold, about five buffers an input on this
   kit. About 852 inputs a partition give some 4,300 hold buffers, which the
   cell estimate includes.
+
+900 MHz grade
+~~~~~~~~~~~~~
+
+Release 1.2 is the function of release 1.1 closed at 900 MHz for a faster
+part of the same chip, as a drop-in replacement of release 1.1: the same
+modules, outline, ports, pins, pin order and bump points at the top, and
+the same outline and pins at the partition. Its sign-off configurations are
+``binner_partition_900`` and ``binner_900``; its constraints are the files
+named with ``_900`` in ``constraints/``.
+
+=============  ========================================================  ===========
+name           kind                                                      period
+=============  ========================================================  ===========
+``clk``        core clock, input port                                    1.111 ns
+``axi_clk``    ``clk`` divided by two, rising edges aligned, input port  2.222 ns
+shift          both clocks from the tester                               10 ns
+=============  ========================================================  ===========
+
+Uncertainties, derates and the top's port budgets are those above, because
+the chip's side of each interface does not change with the grade. The
+inside figure of each path above is 65 ps shorter (130 ps against
+``axi_clk``), with two changes:
+
+- the partition takes ``rast_ready`` 650 ps into the cycle (inside 426 ps),
+  because the top times the ready through the partition's timing model,
+  whose setup arc stood about 50 ps above the partition's own timing in
+  release 1.1, after two hold cells on the top's side of the ready;
+- the paths between the two clocks carry the clock phase window of release
+  1.1 in their uncertainty: ``axi_clk`` may arrive up to 38 ps after
+  ``clk`` and up to 39 ps before it at the block's pins, so ``axi_clk`` to
+  ``clk`` paths have 73 ps of setup and 47 ps of hold uncertainty, and
+  ``clk`` to ``axi_clk`` paths 74 ps and 46 ps.
 
 Floorplan
 ---------
