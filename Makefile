@@ -231,6 +231,14 @@ checks-final:
 exit-report:
 	python3 checks/exit_report.py --build $(BUILD) --out doc/exit-report.rst
 
+# the 900 MHz grade's section of the same report, from the grade's build
+# folder and sign-off runs; the rest of the report is kept
+.PHONY: exit-report-grade
+exit-report-grade:
+	python3 checks/exit_report.py --build $(BUILD)/grade_900 --partition-run $(BUILD)/signoff/binner_partition_900 \
+		--top-run $(BUILD)/signoff/binner_900 --top-synth $(BUILD)/grade_900/eco/counter_clear/synth/synth.v \
+		--grade _900 --out doc/exit-report.rst
+
 # hand-off views for chip integration
 # The top's abstract, timing models, parasitics and stand-alone constraints
 # are checked against the routed top before they are copied. The rules and

@@ -204,12 +204,12 @@ def library_set(build):
     return {"files": files, "corners": corners, "macros": macro_conditions, "cells": cells, "barred": barred}
 
 
-def vt_mix(build, runs):
+def vt_mix(build, runs, top_synth):
     stages = {
         "binner_partition": (("synthesis", build / "synth" / "binner_partition" / "synth.v"),
                              ("placement", build / "partition" / "2_place.v"),
                              ("final", runs["binner_partition"] / "layout" / "final.v")),
-        "binner": (("synthesis", build / "synth" / "binner" / "synth.v"),
+        "binner": (("synthesis", top_synth),
                    ("placement", build / "checks" / "top" / "place.v"),
                    ("final", runs["binner"] / "layout" / "final.v")),
     }
@@ -244,8 +244,8 @@ def signoff_run(path):
     return report
 
 
-def ir_drop(level, report, path):
-    share = tomllib.loads(need(ROOT / "signoff" / f"{level}.limits.toml").read_text())["limits"]["ir_drop_pct"]
+def ir_drop(level, report, path, grade):
+    share = tomllib.loads(need(ROOT / "signoff" / f"{level}{grade}.limits.toml").read_text())["limits"]["ir_drop_pct"]
     check = report["checks"].get("ir")
     if not check:
         raise Missing(f"{path} holds no ir check, so the run left it out")
@@ -309,11 +309,10 @@ def table(title, header, rows):
     return lines + [""]
 
 
-def write(out, build_name, commit, local, library, mix, levels):
+def body(marks, build_name, commit, local, library, mix, levels, macro_mw, kit_folder):
     short = commit[:7]
     source = f"commit {short}" + (" with local changes" if local else "")
-    lines = [".. Written by checks/exit_report.py from a build folder and its sign-off reports. Do not edit.", "",
-             "Exit report", "===========", ""]
+    lines = []
     first, second = LEVELS
     opening = (f"The tables below come from the build of {source} (``{commit}``), read from the folder "
                f"``{build_name}`` by ``checks/exit_report.py``. The sign-off run of ``{first}`` ended in SIGNOFF "
@@ -322,8 +321,8 @@ def write(out, build_name, commit, local, library, mix, levels):
     if partial:
         opening += f" The runs were partial, and only these checks ran: {' and '.join(partial)}."
     lines += paragraph(opening)
-    lines += ["Library set", "-----------", ""]
-    lines += paragraph("The technology set-up builds the ASAP7 views in ``build/kit`` without the SLVT implant, "
+    lines += ["Library set", marks * len("Library set"), ""]
+    lines += paragraph(f"The technology set-up builds the ASAP7 views in ``{kit_folder}`` without the SLVT implant, "
                        "and leaves out the SRAM-Vt flavour and the multi-bit flip-flop placeholders as well.")
     lines += table("Files written by the technology set-up", ["Folder or file", "Files", "Contents"], library["files"])
     lines += table("Corners", ["Corner", "Used as", "Supply", "Temperature", "Cell Liberty files"],
@@ -336,19 +335,19 @@ def write(out, build_name, commit, local, library, mix, levels):
                        "timing. The SLVT count is that of the installed kit's SLVT LEF.")
     lines += table("Cells barred from use", ["Pattern", "Barred in", "Kit cells matched", "Reason"],
                    library["barred"])
-    lines += ["Vt mix", "------", ""]
+    lines += ["Vt mix", marks * len("Vt mix"), ""]
     lines += paragraph(f"RVT must be at least {MIN_RVT_PCT:.0f}% of the standard cells at each level, and no SLVT "
                        "cell may appear. Tap, fill and decap cells, macros and the hardened partitions are not "
                        "counted. The final netlist is the one that the sign-off run wrote from the routed layout.")
     for level in LEVELS:
         lines += table(f"``{level}``", ["Stage", "Standard cells", "RVT", "LVT", "SLVT", "Other", "RVT share",
                                         f"{MIN_RVT_PCT:.0f}% floor", "Tap, fill, decap"], mix[level])
-    lines += ["Static IR drop", "--------------", ""]
+    lines += ["Static IR drop", marks * len("Static IR drop"), ""]
     lines += paragraph(f"The static drop of {TOTAL_IR_PCT:.0f}% on each rail is shared between the levels, "
                        "because their drops add. Each figure is the sign-off run's worst drop on the rail at the "
                        "power of the workload. The SRAM power comes from their typical-only Liberty views on the "
-                       "workload together with the stated 1.5 mW for each fakeram_256x128 and 1.0 mW for each "
-                       "fakeregfile_128x64, so every drop here is an estimate.")
+                       f"workload together with the stated {macro_mw[0]} mW for each fakeram_256x128 and "
+                       f"{macro_mw[1]} mW for each fakeregfile_128x64, so every drop here is an estimate.")
     rows = []
     for level in LEVELS:
         entry = levels[level]["ir"]
@@ -378,9 +377,40 @@ def write(out, build_name, commit, local, library, mix, levels):
             lines += textwrap.wrap(f"* ``{level}``: {note}", width=78, subsequent_indent="  ",
                                    break_long_words=False, break_on_hyphens=False)
     lines += [""]
+    return lines
+
+
+HEADER = ".. Written by checks/exit_report.py from a build folder and its sign-off reports. Do not edit."
+GRADE_BEGIN = ".. The 900 MHz grade's section, from the grade's own build folder, follows."
+GRADE_TITLE = "Release 1.2: 900 MHz grade"
+
+
+def write(out, lines):
     text = "\n".join(lines).rstrip() + "\n"
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(text)
+
+
+def write_base(out, *args):
+    # The grade's section, written from another build, is kept.
+    kept = []
+    if out.is_file():
+        text = out.read_text().splitlines()
+        if GRADE_BEGIN in text:
+            kept = [""] + text[text.index(GRADE_BEGIN):]
+    write(out, [HEADER, "", "Exit report", "===========", ""] + body("-", *args) + kept)
+
+
+def write_grade(out, *args):
+    if not out.is_file():
+        raise Missing(f"{out} is missing, so the grade's section has no report to join")
+    text = out.read_text().splitlines()
+    if GRADE_BEGIN in text:
+        text = text[:text.index(GRADE_BEGIN)]
+    section = [GRADE_BEGIN, "", GRADE_TITLE, "-" * len(GRADE_TITLE), ""]
+    section += paragraph("Release 1.2 is the function of release 1.1 at 900 MHz, built in a folder of its own and "
+                         "signed off as binner_partition_900 and binner_900. Its tables follow.")
+    write(out, [line for line in text] + section + body("~", *args))
 
 
 def main():
@@ -390,24 +420,34 @@ def main():
     parser.add_argument("--commit", help="commit of the checkout that made the build (default: HEAD)")
     parser.add_argument("--partition-run", help="sign-off folder of binner_partition (default BUILD/signoff/binner_partition)")
     parser.add_argument("--top-run", help="sign-off folder of binner (default BUILD/signoff/binner)")
+    parser.add_argument("--top-synth", help="the top's synthesized netlist (default BUILD/synth/binner/synth.v)")
+    parser.add_argument("--grade", default="", help="'_900' writes the 900 MHz grade's section from the grade's "
+                        "build folder into the report, keeping the rest")
     args = parser.parse_args()
     build = Path(args.build)
     runs = {"binner_partition": Path(args.partition_run or build / "signoff" / "binner_partition"),
             "binner": Path(args.top_run or build / "signoff" / "binner")}
+    out = Path(args.out)
     try:
         commit, local = commit_of(args.commit)
         library = library_set(build)
-        mix = vt_mix(build, runs)
+        mix = vt_mix(build, runs, Path(args.top_synth or build / "synth" / "binner" / "synth.v"))
         levels = {}
         for level in LEVELS:
             report = signoff_run(runs[level])
             levels[level] = {"verdict": report["verdict"], "not_run": report.get("not_run") or [],
                              "run": sorted(report["checks"]),
-                             "ir": ir_drop(level, report, runs[level] / "report.json")}
+                             "ir": ir_drop(level, report, runs[level] / "report.json", args.grade)}
+        limits = tomllib.loads(need(ROOT / "signoff" / f"binner_partition{args.grade}.limits.toml").read_text())
+        macro_mw = [str(float(limits["power"]["macro_mw"][name])) for name in ("fakeram_256x128", "fakeregfile_128x64")]
+        arguments = (args.build, commit, local, library, mix, levels, macro_mw, str(build / "kit"))
+        if args.grade:
+            write_grade(out, *arguments)
+        else:
+            write_base(out, *arguments)
     except (Missing, json.JSONDecodeError, tomllib.TOMLDecodeError, KeyError) as error:
         print(f"FAIL exit_report: {error}; nothing written")
         return 1
-    write(Path(args.out), args.build, commit, local, library, mix, levels)
     print(f"exit_report: wrote {args.out} from {args.build} (commit {commit[:7]})")
     return 0
 
