@@ -39,6 +39,8 @@ name = "binner_partition"
 lef = "build/grade_900/partition/views/binner_partition.lef"
 gds = "build/grade_900/partition/final.gds"
 lib = { slow = "build/grade_900/partition/views/binner_partition_SS.lib", typical = "build/grade_900/partition/views/binner_partition_TT.lib", fast = "build/grade_900/partition/views/binner_partition_FF.lib" }
+# the grade's partition is judged by its own configuration
+report = "build/signoff/binner_partition_900/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
