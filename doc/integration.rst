@@ -99,6 +99,117 @@ block's pins. These figures were made by ``make clock-insertion`` on the
 netlists of the sign-off run of the changed top (layout of commit 75ac0e8)
 and of the partition's run of release 1.0.
 
+Release 1.2: 900 MHz grade
+--------------------------
+
+Release 1.2 is release 1.1's function with ``clk`` at 900 MHz (1.111 ns)
+and ``axi_clk`` at 450 MHz (2.222 ns), for a faster part of the same chip.
+It replaces release 1.1 as it stands: the netlist, LEF macro, Liberty cell
+and GDS structure keep the names ``binner`` and ``binner_partition``, so
+the chip netlist needs no edit. Its views come from the grade's routed top
+(``build/grade_900/top``): ``make handoff-900`` writes and checks them with
+the rules of ``make handoff`` into ``build/grade_900/handoff``, and the
+grade's stand-alone constraints are committed in
+``constraints/handoff/grade_900``. Both levels were laid out anew from
+synthesis, so every view differs from release 1.1's in its contents.
+
+What does not differ is at the pins. The top's outline (567.000 x
+283.500 um), ports, pin shapes and pin order are release 1.1's, which the
+sign-off of ``binner_900`` checks against the routed DEF of release 1.1;
+the bump points are release 1.1's; the keep-out, layers and supply pins are
+drawn by the same scripts. The partition keeps its outline and pins too.
+The port budgets of the chip's side are unchanged: 530 ps on the geometry
+stream, 470 ps on the raster links and 1,180 ps on AXI against ``axi_clk``,
+counted as before from the clock's mean arrival at the block's registers.
+
+What differs:
+
+.. list-table:: Release 1.1 and release 1.2 at the block's pins
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk``, ``axi_clk``
+     - 1.176 ns, 2.352 ns
+     - 1.111 ns, 2.222 ns
+   * - ``clk`` insertion at SS / TT / FF, mean over the top's flip-flops
+     - 492.4 / 374.8 / 307.8 ps
+     - 489.0 / 371.3 / 304.5 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the partitions' flip-flops
+     - 518.0 / 383.2 / 307.6 ps
+     - 504.4 / 371.3 / 296.6 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the 48 SRAM clock pins
+     - 550.4 / 404.7 / 322.5 ps
+     - 539.3 / 394.0 / 312.3 ps
+   * - ``axi_clk`` insertion at SS / TT / FF, mean over 78 flip-flops
+     - 493.3 / 360.2 / 281.7 ps
+     - 479.4 / 350.3 / 274.2 ps
+   * - clock phase window
+     - ``axi_clk`` up to 38 ps late, 39 ps early
+     - the same, held by the constraints
+   * - power on the workload, TT
+     - 280.5 mW, 400.7 mA
+     - 296.4 mW, 423.5 mA
+   * - static drop, partition / top
+     - 0.639% / 1.576%
+     - 0.622% / 1.665%
+
+The insertion ranges at the slow corner are 451.0 to 527.2 ps for the top's
+1,863 ``clk`` flip-flops, 450.0 to 558.2 ps for the partitions' 36,152,
+470.6 to 613.8 ps for the SRAMs and 445.5 to 513.5 ps for the 78 ``axi_clk``
+flip-flops.
+
+.. list-table:: Worst slack between the two clocks in release 1.2 (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk`` to ``axi_clk``, setup
+     - 328.6
+     - 558.7
+     - 650.8
+   * - ``clk`` to ``axi_clk``, hold
+     - 96.2
+     - 71.7
+     - 60.8
+   * - ``axi_clk`` to ``clk``, setup
+     - 112.2
+     - 423.4
+     - 596.7
+   * - ``axi_clk`` to ``clk``, hold
+     - 242.9
+     - 142.2
+     - 80.7
+
+These slacks carry the 35 ps of setup and 8 ps of hold uncertainty of every
+path and nothing more. The grade keeps release 1.1's window, so the rising
+edge of ``axi_clk`` may lag that of ``clk`` by at most 38 ps and lead it by
+at most 39 ps at the block's pins; the paths would allow 60.8 ps and
+80.7 ps, both set by hold at the fast corner. The grade's constraints carry
+the window in the uncertainty between the clocks: 73 ps of setup and 47 ps
+of hold from ``axi_clk`` to ``clk``, 74 ps and 46 ps from ``clk`` to
+``axi_clk``. A chip that times the block with the stand-alone constraints
+therefore checks the window already, and should not add the same offset
+again as uncertainty of its own. The insertion delays and both tables were
+made by ``make clock-insertion-900`` on the netlists and parasitics of the
+sign-off runs of ``binner_900`` and ``binner_partition_900`` on the
+development build, whose DEF and netlists equal those of the release run.
+
+The top's scan chains keep release 1.1's lengths and polarity (621, 621,
+621 and 78 flip-flops, the first three giving the complement and the fourth
+the data shifted in), and each partition's four chains keep release 1.0's
+(1,129 flip-flops giving the complement, then three of 1,130 giving the
+data shifted in), as ``checks/scan_chains.py`` traced them in the grade's
+final netlists and the shift simulation pushed data through all 36. The
+drop figures are each level's sign-off on the
+grade's power, with the SRAM figures for the drop scaled by 900/850 (1.59
+and 1.06 mW). In all, on the workload each partition takes 36.3 mW
+(51.8 mA) and the top's own logic 6.4 mW (9.1 mA); on average a VDD bump
+carries 6.4 mA and a VSS bump 7.7 mA.
+
 Views
 -----
 
