@@ -311,3 +311,53 @@ runs-pictures`` from the release build of commit 4c75537.
      - 0
      - 13,426 and 160,744
      - ``release-1.1.rst``
+   * - G1
+     - both, release 1.1's clean build (eb61b4a) timed on 975f59b's constraints at 1.111 ns
+     - make grade-start: sign-off netlists and parasitics, partition alone, top with views, flat
+     - partition +53.0 ps, top -46.6 ps (8 raster readies, 1 spine bit), flat +3.2 ps
+     - top -202.3 ps
+     - +15.9 ps, +9.6 ps, +9.0 ps fast (unchanged)
+     -
+     -
+     - 13,426 and 160,744
+     - ``grade-900-start.rst``
+   * - P9
+     - binner_partition_900, trial between db81f5e and 4e3197a (ready 650 ps, minimum -30 ps)
+     - routed and extracted (flow); rejected
+     - +4.8 ps (flow)
+     - 0
+     - -31.1 ps after the tree, +0.1 ps fast routed (flow)
+     - 0
+     - 0
+     - 13,426
+     - ``grade-900-route.rst``
+   * - P10
+     - binner_partition_900, db81f5e (ready 650 ps, minimum 0)
+     - routed (flow); sign-off whole: every check passed but record; then SIGNOFF PASS with --record (29)
+     - +27.0 ps (flow); +71.0 ps by sign-off
+     - 0
+     - +10.5 ps fast (flow); +15.8 ps by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``grade-900-route.rst``
+   * - T11
+     - binner_900, db81f5e (top from release 1.1's sources at 1.111 ns)
+     - routed (flow); sign-off whole: FAIL on levels and record, the partition's run not found, so the top counted the partitions with their views' power
+     - +55.3 ps (flow); +74.2 ps by sign-off
+     - 0
+     - +7.1 ps fast (flow); +6.9 ps by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``grade-900-route.rst``
+   * - T12
+     - binner_900, 89351c8 (the partition's report named)
+     - sign-off whole with --record: SIGNOFF PASS (30), 296.4 mW, drop 1.665%
+     - +74.2 ps
+     - 0
+     - +6.9 ps fast
+     - 0
+     - 0
+     - 160,744
+     - ``grade-900-route.rst``

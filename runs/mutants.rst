@@ -197,3 +197,16 @@ start state is described above. In the release run of eb61b4a the base
 top's own check, with the release 1.0 bench, let control mutant 98 survive
 and passed with 19 of 20, as that bench catches it only from some start
 states.
+
+Release 1.2
+-----------
+
+The mutant checks of the 900 MHz grade's recording runs on the development
+build (``binner_partition_900`` and ``binner_900``) drew from release 1.1's
+sources. The partition caught 28 of 30 and 20 of 20, proved one equal, and
+left the same two survivors as release 1.0's partition 12 and 27, under
+the same numbers. The top caught 27 of 30 and 20 of 20, proved one equal,
+set one aside by rule, and left the three survivors of release 1.1, under
+the same numbers 7, 15 and 27. The grade changes no RTL, so the reasons
+given above for each survivor stand; nothing was proved again for the
+grade.
