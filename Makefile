@@ -92,6 +92,12 @@ runs-pictures: $(BUILD)/top/final.png $(BUILD)/partition/reports/2_place.png
 	convert $(BUILD)/top/final.png -resize 900x -colors 64 runs/binner.png
 	convert $(BUILD)/partition/reports/2_place.png -resize 400x -colors 64 runs/binner_partition_place.png
 
+# the routed top of the 900 MHz grade
+.PHONY: runs-picture-grade
+runs-picture-grade:
+	$(GRADE_MAKE) $(GRADE_BUILD)/top/final.png
+	convert $(GRADE_BUILD)/top/final.png -resize 900x -colors 64 runs/binner_900.png
+
 # swap protocol models, outside CI
 .PHONY: model counterexamples
 

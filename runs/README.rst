@@ -6,7 +6,9 @@ the slow corner unless marked, by the flow's own timing up to routing and by
 the sign-off command where the stage says so. The records named in the last
 column give the paths, the cause and the fix. ``binner.png`` (the routed top)
 and ``binner_partition_place.png`` (the placed partition) are made by ``make
-runs-pictures`` from the release build of commit 4c75537.
+runs-pictures`` from the release build of commit 4c75537. ``binner_900.png``, the
+routed top of the 900 MHz grade, is made by ``make runs-picture-grade`` from
+the development build of the grade, whose DEF equals the release run's.
 
 .. list-table::
    :header-rows: 1
