@@ -9,7 +9,8 @@ TOP_LIMITS := signoff/binner$(G).limits.toml
 OPENROAD ?= openroad
 
 TOP_ENV := KIT_TCL=$(KIT_DIR)/kit.tcl TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_RESULTS=$(TOP_DIR) THREADS=$(TOP_THREADS) HOOKS_DIR=tools/hooks
+	PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) TOP_RESULTS=$(TOP_DIR) THREADS=$(TOP_THREADS) HOOKS_DIR=tools/hooks \
+	TOP_GRADE=$(GRADE)
 TOP_VIEW_FILES := $(addprefix $(TOP_PARTITION_VIEWS)/binner_partition,.lef _SS.lib _TT.lib _FF.lib)
 TOP_COMMON := flow/top/common.tcl flow/top/settings.tcl tools/tools.mk $(KIT_STAMP)
 TOP_CONSTRAINTS := $(TOP_SDC) constraints/binner.ports.sdc constraints/derates.sdc constraints/drivers.sdc
