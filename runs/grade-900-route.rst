@@ -89,4 +89,32 @@ Runs
      - top from the synthesis of release 1.1's sources, phase window in
        the constraints
      - routed by the flow at +55.3 ps SS and +7.1 ps FF hold, 14,681
-       cells; sign-off ``binner_900``: see below
+       cells; sign-off ``binner_900``: FAIL on ``levels`` and ``record``
+       alone (setup +74.2 ps, hold +6.9 ps), because the top's entry of the
+       partition did not name the grade's partition run, so the top also
+       counted the partitions with their views' power; with the report
+       named, SIGNOFF PASS with ``--record`` (30 checks, 296.4 mW, drop
+       1.665%). The project's flat timing then failed fast hold by 2.1 ps
+       on seven geometry inputs (below)
+   * - T13
+     - top as T11 with a hold margin of 16 ps
+     - routed by the flow at +39.9 ps SS and +15.6 ps FF hold, 14,870
+       cells; sign-off slack +52.1 ps and +14.4 ps, flat timing +52.0 ps
+       and +6.4 ps; then the recording run (figures in the README)
+
+Flat hold of the top's inputs
+-----------------------------
+
+The top's own timing and the sign-off count the top's port budgets from the
+mean clock arrival over the top's registers; flat timing counts them from
+the mean over both levels, which the partitions' 36,152 flip-flops set. In
+release 1.1 the two means agreed within 0.2 ps at the fast corner. In T11
+the partitions' flip-flops sat at 296.6 ps and the top's at 304.5 ps, so
+flat timing read the hold of the top's ``clk`` inputs 9.1 ps shorter:
+``geom_data`` into ``u_geom_input.skid_data`` held +7.0 ps at the top and
+-2.1 ps flat (seven endpoints). The ``axi_clk`` inputs reach no partition
+and kept their figures. The grade's top therefore repairs hold to a margin
+of 16 ps, the 6 ps of release 1.1 and 10 ps for the two references
+(``flow/top/settings.tcl``); 189 cells more, and the setup slack of the
+top fell from +74.2 to +52.1 ps at sign-off, on the crossings from
+``axi_clk`` to ``clk``, which keep the window.

@@ -38,18 +38,18 @@ binner_900,bench_binning_cycles,2295
 binner_900,bench_replay_idle_cycles,0
 binner_900,bench_turnaround_cycles,10
 binner_900,binning_excess_cycles,-3
-binner_900,cell_area_um2,1916.47
+binner_900,cell_area_um2,1898.93
 binner_900,core_area_um2,160744
 binner_900,die_area_um2,160744
 binner_900,excepted_endpoints,0
 binner_900,exceptions,2
-binner_900,hold_slack_ns,0.006912
+binner_900,hold_slack_ns,0.0144
 binner_900,period_ns,1.111
-binner_900,power_mw,296.428
-binner_900,setup_slack_ns,0.074231
+binner_900,power_mw,296.326
+binner_900,setup_slack_ns,0.05205
 binner_900,synth_cells,7638
 binner_900,timed_endpoints,13254
-binner_900,wire_length_um,174665
+binner_900,wire_length_um,174923
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
