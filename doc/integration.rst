@@ -135,29 +135,29 @@ What differs:
      - 1.111 ns, 2.222 ns
    * - ``clk`` insertion at SS / TT / FF, mean over the top's flip-flops
      - 492.4 / 374.8 / 307.8 ps
-     - 489.0 / 371.3 / 304.5 ps
+     - 484.6 / 367.2 / 300.7 ps
    * - ``clk`` insertion at SS / TT / FF, mean over the partitions' flip-flops
      - 518.0 / 383.2 / 307.6 ps
-     - 504.4 / 371.3 / 296.6 ps
+     - 502.3 / 369.2 / 294.5 ps
    * - ``clk`` insertion at SS / TT / FF, mean over the 48 SRAM clock pins
      - 550.4 / 404.7 / 322.5 ps
-     - 539.3 / 394.0 / 312.3 ps
+     - 537.2 / 391.8 / 310.2 ps
    * - ``axi_clk`` insertion at SS / TT / FF, mean over 78 flip-flops
      - 493.3 / 360.2 / 281.7 ps
-     - 479.4 / 350.3 / 274.2 ps
+     - 478.8 / 349.9 / 273.9 ps
    * - clock phase window
      - ``axi_clk`` up to 38 ps late, 39 ps early
      - the same, held by the constraints
    * - power on the workload, TT
      - 280.5 mW, 400.7 mA
-     - 296.4 mW, 423.5 mA
+     - 296.3 mW, 423.3 mA
    * - static drop, partition / top
      - 0.639% / 1.576%
      - 0.622% / 1.665%
 
-The insertion ranges at the slow corner are 451.0 to 527.2 ps for the top's
-1,863 ``clk`` flip-flops, 450.0 to 558.2 ps for the partitions' 36,152,
-470.6 to 613.8 ps for the SRAMs and 445.5 to 513.5 ps for the 78 ``axi_clk``
+The insertion ranges at the slow corner are 446.4 to 526.0 ps for the top's
+1,863 ``clk`` flip-flops, 447.9 to 556.2 ps for the partitions' 36,152,
+468.4 to 611.9 ps for the SRAMs and 444.9 to 512.8 ps for the 78 ``axi_clk``
 flip-flops.
 
 .. list-table:: Worst slack between the two clocks in release 1.2 (ps)
@@ -168,27 +168,27 @@ flip-flops.
      - Typical corner
      - Fast corner
    * - ``clk`` to ``axi_clk``, setup
-     - 328.6
-     - 558.7
-     - 650.8
+     - 314.4
+     - 550.8
+     - 636.5
    * - ``clk`` to ``axi_clk``, hold
-     - 96.2
-     - 71.7
-     - 60.8
+     - 118.8
+     - 85.0
+     - 69.3
    * - ``axi_clk`` to ``clk``, setup
-     - 112.2
-     - 423.4
-     - 596.7
+     - 90.0
+     - 406.7
+     - 580.3
    * - ``axi_clk`` to ``clk``, hold
-     - 242.9
-     - 142.2
-     - 80.7
+     - 233.3
+     - 139.9
+     - 84.3
 
 These slacks carry the 35 ps of setup and 8 ps of hold uncertainty of every
 path and nothing more. The grade keeps release 1.1's window, so the rising
 edge of ``axi_clk`` may lag that of ``clk`` by at most 38 ps and lead it by
-at most 39 ps at the block's pins; the paths would allow 60.8 ps and
-80.7 ps, both set by hold at the fast corner. The grade's constraints carry
+at most 39 ps at the block's pins; the paths would allow 69.3 ps and
+84.3 ps, both set by hold at the fast corner. The grade's constraints carry
 the window in the uncertainty between the clocks: 73 ps of setup and 47 ps
 of hold from ``axi_clk`` to ``clk``, 74 ps and 46 ps from ``clk`` to
 ``axi_clk``. A chip that times the block with the stand-alone constraints
@@ -207,7 +207,7 @@ final netlists and the shift simulation pushed data through all 36. The
 drop figures are each level's sign-off on the
 grade's power, with the SRAM figures for the drop scaled by 900/850 (1.59
 and 1.06 mW). In all, on the workload each partition takes 36.3 mW
-(51.8 mA) and the top's own logic 6.4 mW (9.1 mA); on average a VDD bump
+(51.8 mA) and the top's own logic 6.3 mW (9.0 mA); on average a VDD bump
 carries 6.4 mA and a VSS bump 7.7 mA.
 
 Views

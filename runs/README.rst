@@ -363,3 +363,13 @@ the development build of the grade, whose DEF equals the release run's.
      - 0
      - 160,744
      - ``grade-900-route.rst``
+   * - T13
+     - binner_900, 2d0bfa3 (hold margin 16 ps)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (30), 296.3 mW, drop 1.665%; flat timing +52.0 ps and +6.4 ps
+     - +39.9 ps (flow); +52.0 ps by sign-off
+     - 0
+     - +15.6 ps fast (flow); +14.4 ps by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``grade-900-route.rst``

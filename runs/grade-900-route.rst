@@ -100,7 +100,8 @@ Runs
      - top as T11 with a hold margin of 16 ps
      - routed by the flow at +39.9 ps SS and +15.6 ps FF hold, 14,870
        cells; sign-off slack +52.1 ps and +14.4 ps, flat timing +52.0 ps
-       and +6.4 ps; then the recording run (figures in the README)
+       and +6.4 ps; then with ``--record`` SIGNOFF PASS (30 checks), setup
+       +52.0 ps SS, hold +14.4 ps FF, 296.3 mW, drop 1.665%
 
 Flat hold of the top's inputs
 -----------------------------
