@@ -309,14 +309,15 @@ def table(title, header, rows):
     return lines + [""]
 
 
-def body(marks, build_name, commit, local, library, mix, levels, macro_mw, kit_folder):
+def body(marks, build_name, commit, local, library, mix, levels, macro_mw, kit_folder, grade):
     short = commit[:7]
     source = f"commit {short}" + (" with local changes" if local else "")
     lines = []
     first, second = LEVELS
     opening = (f"The tables below come from the build of {source} (``{commit}``), read from the folder "
-               f"``{build_name}`` by ``checks/exit_report.py``. The sign-off run of ``{first}`` ended in SIGNOFF "
-               f"{levels[first]['verdict']}, and that of ``{second}`` in SIGNOFF {levels[second]['verdict']}.")
+               f"``{build_name}`` by ``checks/exit_report.py``. The sign-off run of ``{first}{grade}`` ended in "
+               f"SIGNOFF {levels[first]['verdict']}, and that of ``{second}{grade}`` in SIGNOFF "
+               f"{levels[second]['verdict']}.")
     partial = [f"{', '.join(levels[level]['run'])} at ``{level}``" for level in LEVELS if levels[level]["not_run"]]
     if partial:
         opening += f" The runs were partial, and only these checks ran: {' and '.join(partial)}."
@@ -440,7 +441,7 @@ def main():
                              "ir": ir_drop(level, report, runs[level] / "report.json", args.grade)}
         limits = tomllib.loads(need(ROOT / "signoff" / f"binner_partition{args.grade}.limits.toml").read_text())
         macro_mw = [str(float(limits["power"]["macro_mw"][name])) for name in ("fakeram_256x128", "fakeregfile_128x64")]
-        arguments = (args.build, commit, local, library, mix, levels, macro_mw, str(build / "kit"))
+        arguments = (args.build, commit, local, library, mix, levels, macro_mw, str(build / "kit"), args.grade)
         if args.grade:
             write_grade(out, *arguments)
         else:
