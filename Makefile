@@ -217,15 +217,13 @@ signoff-tops: eco-src
 	wait $$top || status=1; wait $$eco || status=1; \
 	tail -1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
 
-# The grade's top is timed with the partition's views, not with its
-# sign-off run, so the two levels' runs go side by side: the partition on a
-# third of the cores, the top, with the release bars, on the rest.
+# The grade's top counts each partition copy with the power of the grade's
+# partition run and checks that run's verdict on the same GDS (levels), so
+# the partition's run goes first, each on all the cores.
 signoff-grade: eco-src-900
-	@mkdir -p $(BUILD)/logs; status=0; third=$$(( ($(SIGNOFF_CORES) + 2) / 3 )); \
-	$(SIGNOFF) run signoff/binner_partition_900.toml -j $$third > $(BUILD)/logs/signoff-partition-900.log 2>&1 & partition=$$!; \
-	$(SIGNOFF) run signoff/binner_900.toml --release -j $$(( $(SIGNOFF_CORES) - third )) \
-		> $(BUILD)/logs/signoff-top-900.log 2>&1 & top=$$!; \
-	wait $$partition || status=1; wait $$top || status=1; \
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(SIGNOFF) run signoff/binner_partition_900.toml -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-partition-900.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/binner_900.toml --release -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-top-900.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/logs/signoff-partition-900.log $(BUILD)/logs/signoff-top-900.log; exit $$status
 
 checks-final:
