@@ -373,3 +373,13 @@ the development build of the grade, whose DEF equals the release run's.
      - 0
      - 160,744
      - ``grade-900-route.rst``
+   * - C8
+     - binner_partition_900 and binner_900, clean checkout of b3ed2eb, then c307360 (release 1.2)
+     - make signoff RELEASE=1.2: release 1.1's layouts with its manifest's sums, the grade from RTL, SIGNOFF PASS binner_partition_900 (30); binner_900 run beside it stopped (no partition report); then make signoff-top-900: SIGNOFF PASS binner_900 --release (31); checks-final-900 15 of 15; make handoff-900
+     - +71.0 ps, +52.0 ps; flat +52.0 ps
+     - 0
+     - +15.8 ps, +14.4 ps fast; flat +6.4 ps
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``release-1.2.rst``
