@@ -411,7 +411,9 @@ def write_grade(out, *args):
     section = [GRADE_BEGIN, "", GRADE_TITLE, "-" * len(GRADE_TITLE), ""]
     section += paragraph("Release 1.2 is the function of release 1.1 at 900 MHz, built in a folder of its own and "
                          "signed off as binner_partition_900 and binner_900. Its tables follow.")
-    write(out, [line for line in text] + section + body("~", *args))
+    while text and not text[-1].strip():
+        text.pop()
+    write(out, text + [""] + section + body("~", *args))
 
 
 def main():

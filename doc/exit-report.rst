@@ -321,6 +321,7 @@ run. The sign-off runs noted this on power and drop:
 * ``binner``: each binner_partition counts with the 34.32 mW of its own run
 * ``binner``: static, with ideal supplies: VDD at the 594 points of
   power.sources; VSS at the 495 points of power.sources
+
 .. The 900 MHz grade's section, from the grade's own build folder, follows.
 
 Release 1.2: 900 MHz grade
