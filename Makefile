@@ -14,6 +14,11 @@ BUILD := build
 # are built.
 GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
+# The grade's function is release 1.1's sources with the grade's patches
+# (grade/*/*.patch, release 1.3's SRAM clock gating), applied after the
+# counter clear's in the grade's copy of the sources.
+GRADE_PATCHES := $(sort $(wildcard grade/*/*.patch))
+GRADE_SRC = $(BUILD)/eco/counter_clear/src
 SYNTH_GRADE := $(G)
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
@@ -58,10 +63,23 @@ SYNTH_INPUTS := $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools
 synth-partition: $(SYNTH_DIR)/binner_partition/synth.v
 synth-top: $(SYNTH_DIR)/binner/synth.v
 
+ifeq ($(GRADE),)
 $(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner_partition,OUT)) | $(KIT_DIR)/kit.mk
 	mkdir -p $(@D)
 	$(call SYNTH_RUN,binner_partition,$(@D))
 	@cat $(@D)/cells.txt
+else
+# The grade's partition is synthesized in the grade's copy of the sources
+# (make eco-src), which holds its SRAM clock gating (release 1.3), and sees
+# the project's constraints, tools and build through links.
+$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS) $(GRADE_PATCHES),$(call SYNTH_RUN,binner_partition,OUT)) \
+		| $(KIT_DIR)/kit.mk $(BUILD)/eco/counter_clear/src/applied.txt
+	mkdir -p $(@D)
+	@for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(GRADE_SRC)/$$link; done
+	@ln -sfn $(abspath $(BUILD)) $(GRADE_SRC)/build
+	cd $(GRADE_SRC) && $(call SYNTH_RUN,binner_partition,$(abspath $(@D)))
+	@cat $(@D)/cells.txt
+endif
 
 $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner,OUT,binner_partition)) | $(KIT_DIR)/kit.mk
 	mkdir -p $(@D)

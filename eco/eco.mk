@@ -3,7 +3,9 @@
 ECO_NAME := counter_clear
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# In the grade's build (GRADE set) the grade's patches follow, so that the
+# copy holds the grade's function: the sources of release 1.3.
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch)) $(if $(GRADE),$(GRADE_PATCHES))
 ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null)
 ECO_BASE_FILES := $(RTL) $(wildcard tb/*.* tb/models/* model/*.py model/murphi/*.* tests/cases/*)
 
