@@ -21,16 +21,48 @@ set dbu [$block getDbUnitsPerMicron]
 # against their internal clock delay, and clock them well before the
 # registers. Their clock pins are taken off the clock for the build and
 # hung on the register tree afterwards.
+#
+# Where the SRAM wrappers gate their clock pins (release 1.3), each pin is
+# driven by a clock gate of its own, and the gate is taken off the clock in
+# the same way: the tree is built to the registers and the registers' gates
+# alone, and each SRAM's gate is hung on the register tree afterwards, in
+# the place of the buffer below.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
+set sram_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sram_pins {}
+    set other_loads {}
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend sram_pins $load
+      } elseif {[$load isInputSignal]} {
+        lappend other_loads [[$load getInst] getName]
+      }
+    }
+    if {[llength $sram_pins] && [llength $other_loads]} {
+      error "clock gate [$inst getName] drives both an SRAM and [lindex $other_loads 0]"
+    }
+    if {[llength $sram_pins]} {
+      lappend sram_gates [list $inst $sram_pins]
+    }
   }
 }
 foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
+foreach gate $sram_gates {
+  [[lindex $gate 0] findITerm CLK] disconnect
+}
+puts "clock: [llength $macro_clock_pins] SRAM clock pins and [llength $sram_gates] SRAM clock gates off the clock for the tree"
 
 # port buffers
 # Every port that switches gets a buffer of its own, also where timing
@@ -65,12 +97,22 @@ while {[llength $pending]} {
   }
 }
 
-set pins_by_macro {}
-foreach iterm $macro_clock_pins {
-  dict lappend pins_by_macro [$iterm getInst] $iterm
+# the leaf buffer nearest to a point, and the position beside an SRAM's
+# pins for a cell of the given width
+proc nearest_leaf {pin_x pin_y} {
+  set leaf NULL
+  set best_distance 0
+  dict for {net driver} $::leaf_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$leaf eq "NULL" || $distance < $best_distance} {
+      set leaf $driver
+      set best_distance $distance
+    }
+  }
+  return $leaf
 }
-set halo_x [expr {round(([lindex $macro_halo 0] + 1.0) * $dbu)}]
-dict for {macro pins} $pins_by_macro {
+proc beside_pins {pins width} {
   set sum_x 0
   set sum_y 0
   foreach iterm $pins {
@@ -80,17 +122,23 @@ dict for {macro pins} $pins_by_macro {
   }
   set pin_x [expr {$sum_x / [llength $pins]}]
   set pin_y [expr {$sum_y / [llength $pins]}]
-
-  set leaf NULL
-  set best_distance 0
-  dict for {net driver} $leaf_drivers {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$leaf eq "NULL" || $distance < $best_distance} {
-      set leaf $driver
-      set best_distance $distance
-    }
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set halo_x [expr {round(([lindex $::macro_halo 0] + 1.0) * $::dbu)}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo_x - $width}]
+  } else {
+    set x [expr {[$box xMax] + $halo_x}]
   }
+  return [list $pin_x $pin_y $x]
+}
+
+set pins_by_macro {}
+foreach iterm $macro_clock_pins {
+  dict lappend pins_by_macro [$iterm getInst] $iterm
+}
+dict for {macro pins} $pins_by_macro {
+  lassign [beside_pins $pins 0] pin_x pin_y
+  set leaf [nearest_leaf $pin_x $pin_y]
   set parent [[$leaf findITerm A] getNet]
 
   set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
@@ -102,15 +150,57 @@ dict for {macro pins} $pins_by_macro {
   foreach iterm $pins {
     $iterm connect $net
   }
-  set box [$macro getBBox]
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - $halo_x - [[$leaf getMaster] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $halo_x}]
-  }
+  lassign [beside_pins $pins [[$leaf getMaster] getWidth]] pin_x pin_y x
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   puts "clock: [$macro getName] on [$buffer getName], beside [$leaf getName] on [$parent getName]"
+}
+
+# A gated SRAM clock pin is driven by its gate alone, sized to drive the
+# pin within the clock slew limit and placed beside it. A record macro's
+# gate is fed from the net above the nearest leaf buffer, where the
+# buffer of an ungated pin stood. A mask macro's two gates share a buffer
+# of the leaf's kind on that net, so that each pin keeps the lag behind
+# its registers that the mask pins had behind one shared buffer.
+set db [ord::get_db]
+set sram_gate_master [$db findMaster $sram_gate_cell]
+if {[llength $sram_gates] && $sram_gate_master eq "NULL"} {
+  error "no cell $sram_gate_cell for the SRAM clock gates"
+}
+set gates_by_macro {}
+foreach gate $sram_gates {
+  lassign $gate inst pins
+  dict lappend gates_by_macro [[lindex $pins 0] getInst] $gate
+}
+dict for {macro gates} $gates_by_macro {
+  set pins [concat {*}[lmap gate $gates {lindex $gate 1}]]
+  lassign [beside_pins $pins 0] pin_x pin_y
+  set leaf [nearest_leaf $pin_x $pin_y]
+  set feed [[$leaf findITerm A] getNet]
+  set fed_by [$leaf getName]
+  if {[[$macro getMaster] getName] in $sram_gate_buffered_masters} {
+    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    lassign [beside_pins $pins [[$leaf getMaster] getWidth]] pin_x pin_y x
+    $buffer setLocation $x [expr {$pin_y + [[$leaf getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+    set fed_by [$buffer getName]
+  }
+  foreach gate $gates {
+    lassign $gate inst gate_pins
+    $inst swapMaster $sram_gate_master
+    [$inst findITerm CLK] connect $feed
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+    lassign [beside_pins $gate_pins [$sram_gate_master getWidth]] pin_x pin_y x
+    $inst setLocation $x $pin_y
+    $inst setPlacementStatus PLACED
+    puts "clock: [join [lmap pin $gate_pins {concat [[$pin getInst] getName]/[[$pin getMTerm] getName]}]] on gate [$inst getName] ($sram_gate_cell), fed by $fed_by on [$feed getName]"
+  }
 }
 detailed_placement
 

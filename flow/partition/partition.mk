@@ -94,7 +94,7 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_GDS_STAMP) $(PARTITION_DIR)/final.def
 
 # abstract and timing views from the routed design, one session a corner
 PARTITION_VIEWS_STAMP := $(call stamp,partition-views,$(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) \
-	flow/partition/views.tcl flow/scripts/read_constraints.tcl,$(PNR_RUN))
+	flow/partition/views.tcl flow/scripts/read_constraints.tcl flow/scripts/report_sram_clocks.tcl,$(PNR_RUN))
 
 $(PARTITION_VIEWS)/binner_partition_%.lib: $(PARTITION_VIEWS_STAMP) $(PARTITION_DIR)/final.odb
 	@$(call partition_stage,flow/partition/views.tcl,3_views_$*,CORNER=$*)

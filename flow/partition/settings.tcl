@@ -64,6 +64,15 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 40
 set clock_max_slew 70
+# A gated SRAM clock pin (25 fF) is driven by its gate alone, which must
+# keep the pin's edge within the sign-off's clock slew limit. ICGx1 gives
+# about 230 ps at the typical corner; ICGx8DC about 33 ps, in about the
+# delay of the buffer that it replaces.
+set sram_gate_cell ICGx8DC_ASAP7_75t_R
+# In release 1.2 the mask pins lagged their registers by 33 to 64 ps at the
+# slow corner behind a buffer shared by both pins, the record pins by 7 to
+# 14 ps. The mask gates keep such a buffer ahead of them.
+set sram_gate_buffered_masters {fakeregfile_128x64}
 
 # timing repair
 # Hold is repaired to 10 ps beyond the limit, for the few picoseconds that

@@ -19,6 +19,8 @@ extract_parasitics -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules -for_tim
 
 write_spef $views/${design}_$corner.spef
 report_clock_latency -digits 1 > $::env(REPORTS)/views_latency_$corner.rpt
+set sram_report $::env(REPORTS)/views_sram_clocks_$corner.rpt
+source $::env(FLOW_SCRIPTS)/report_sram_clocks.tcl
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
