@@ -137,3 +137,17 @@ proc read_tree_constraints {sdc_file} {
         }
     }
 }
+
+# The input ports' own hold margin is taken off their earliest input delay,
+# for the stages that repair hold. The sign-off constraints stay as written.
+proc tighten_input_hold {} {
+    set extra [expr {$::input_hold_margin - $::hold_margin}]
+    if {$extra <= 0} return
+    foreach {reference ports} [list $::outside $::geometry_inputs $::outside $::raster_inputs \
+            $::outside [get_ports rst_n] $::outside $::scan_inputs \
+            $::axi_outside $::axi_inputs $::axi_outside [get_ports axi_rst_n]] {
+        set_input_delay {*}$reference -min [expr {-$extra}] $ports
+    }
+    puts "input ports: hold repaired to $::input_hold_margin ps, other paths to $::hold_margin ps"
+}
+

@@ -93,6 +93,7 @@ report_tree_latency balanced
 # Port budgets follow the tree, so the constraints are read again against
 # the registers' mean arrival.
 read_tree_constraints $sdc_file
+tighten_input_hold
 estimate_parasitics -placement
 
 # port buffers

@@ -13,6 +13,7 @@ read_top_liberty {slow typical fast}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 read_tree_constraints $::env(TOP_SDC)
+tighten_input_hold
 set_propagated_clock [all_clocks]
 
 # parasitics, layers and cells

@@ -63,13 +63,14 @@ set unbuffered_ports {scan_en}
 # The margin covers the few ps that flat timing finds inside the partitions.
 set hold_margin 6
 # In the 900 MHz grade the partitions' flip-flops sit before the top's own
-# at the fast corner (mean 296.6 against 304.5 ps in its first layout), so
-# flat timing, whose port budgets count from the mean arrival over both
-# levels, read the hold of the top's clk inputs 9.1 ps shorter than the
-# top's own timing did (geometry inputs -2.1 against +7.0 ps). The grade's
-# margin takes that in as well.
+# at the fast corner (mean 296.6 against 304.5 ps in release 1.2), so flat
+# timing, whose port budgets count from the mean arrival over both levels,
+# reads the hold of the top's clocked inputs 9.1 ps shorter than the top's
+# own timing does. The grade's input ports are repaired with a margin of
+# their own that covers it, and every other path keeps the margin above.
+set input_hold_margin $hold_margin
 if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
-    set hold_margin 16
+    set input_hold_margin 16
 }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
