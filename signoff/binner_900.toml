@@ -1,6 +1,7 @@
-# release 1.2: the 900 MHz grade of release 1.1, a new implementation of
-# the top from the synthesis of release 1.1's sources, judged against the
-# grade's locked limits and release 1.1's bump points
+# the 900 MHz grade of release 1.1, a new implementation of the top from
+# the synthesis of release 1.1's sources, judged against the grade's locked
+# limits and release 1.1's bump points; since release 1.3 its partitions'
+# SRAM clock pins are gated
 include = ["signoff/binner_900.limits.toml", "signoff/binner_bumps.toml"]
 name = "binner_900"
 design = "designs/binner_900.json"
@@ -114,3 +115,9 @@ load_ff = 4.0
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and no writable field lies above bit 16, so write data bits 31:17 and the strobe of byte 3 select nothing"
+
+# release 1.3: eight partitions with their SRAMs clocked only in their
+# enabled cycles
+[[goal]]
+figure = "power_mw"
+max = 170

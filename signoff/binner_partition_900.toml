@@ -1,5 +1,6 @@
-# release 1.2: the partition of the 900 MHz grade, a new implementation from
-# the synthesis at 1.111 ns, judged against the grade's locked limits
+# the partition of the 900 MHz grade, a new implementation from the
+# synthesis at 1.111 ns, judged against the grade's locked limits; since
+# release 1.3 its SRAM clock pins are gated
 include = "signoff/binner_partition_900.limits.toml"
 name = "binner_partition_900"
 design = "designs/binner_partition_900.json"
@@ -105,3 +106,8 @@ load_ff = 4.0
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# release 1.3: with the SRAMs clocked only in their enabled cycles
+[[goal]]
+figure = "power_mw"
+max = 20
