@@ -1,15 +1,44 @@
 Release 1.1
 ===========
 
-Release 1.1 is release 1.0 plus the counter clear, added by the ECO of
-``runs/eco-counter-clear.rst``. Its release commit is eb61b4a (labelled
-``v1.1`` where the tag exists; the commit names the release). A clean checkout of that commit, with ``build`` linked to an
-empty folder, ran ``make signoff`` with ``SIGNOFF_CORES=12``. That rebuilt
-the partition and the base top from RTL, made the change on the routed base
-top, ran the sign-off command on the partition and then on the base top and
-the change side by side (the change with ``--release``), and then the
-project's own checks of both tops. ``make handoff-eco`` then ran in the same
-checkout.
+Release 1.1 is release 1.0 plus the counter clear: ``COMMAND`` bit 8
+(``CLEAR``, with write strobe 1) loads every counter, its byte-carry flags
+and the coverage sum with 0 (interface document, section Counter clear). It
+was added the way a hard block takes a late change, by a scripted ECO on the
+routed database of the release 1.0 top, with the partitions untouched. Its
+release commit is eb61b4a (labelled ``v1.1`` where the tag exists; the
+commit names the release).
+
+The RTL, testbench and reference model stay at release 1.0 in ``rtl/``,
+``tb/`` and ``model/``. The change is the set of patches in
+``eco/counter_clear``, which ``make eco-src`` applies to a copy in the build
+folder, and the layout stage in ``flow/eco`` (method, reset pins and figures
+in ``runs/eco-counter-clear.rst``). ``make final-eco`` makes the change from
+the base top that ``make final-top`` builds, ``make handoff-eco`` writes the
+release 1.1 views into ``build/eco/counter_clear/handoff``, and
+``signoff/binner_eco1.toml`` (``binner-eco1``) signs it off against the same
+locked limits and bump points.
+
+The release closed the following work:
+
+* the counter clear as patches of the frozen RTL, bench and model, with its
+  rules in the interface document and design review rows E1 to E5, the
+  reference model's clear rule, eight new bench runs and
+  ``stale_count_reset``, which catches mutant 98 from any start state
+* the scripted ECO stage (``flow/eco``), which finds every object by the
+  patched RTL's register names, and its sign-off configuration with a
+  ``[frozen]`` table against the base database
+* the release 1.0 hand-off's gaps: timing models of the shift mode, antenna
+  figures on the abstract's signal pins, one SPEF set named by corner, a GDS
+  copied with its dates cleared so that equal layouts give equal files, and
+  the partition's utilization given by the floorplan's own count
+
+A clean checkout of eb61b4a, with ``build`` linked to an empty folder, ran
+``make signoff`` with ``SIGNOFF_CORES=12``. That rebuilt the partition and
+the base top from RTL, made the change on the routed base top, ran the
+sign-off command on the partition and then on the base top and the change
+side by side (the change with ``--release``), and then the project's own
+checks of both tops. ``make handoff-eco`` then ran in the same checkout.
 
 Verdicts
 --------
@@ -93,8 +122,9 @@ The checks of ``binner-eco1``, times left out::
    SIGNOFF PASS binner-eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 The goals held ``cells_moved`` and ``cells_resized`` at 0. The mutant check
-caught 27 of 30 (survivors 7, 15 and 27, as in ``runs/mutants.rst``) and 20
-of 20 control mutants. The base top's mutant check caught 27 of 30 and 19
+caught 27 of 30 and 20 of 20 control mutants. Its survivors 7, 15 and 27
+are release 1.0's top 7, 15 and 26 under the numbers of this draw
+(``runs/mutants.rst``). The base top's mutant check caught 27 of 30 and 19
 of 20. Its survivor in the control draw was mutant 98, which the release 1.0
 bench catches only from some start states (``runs/mutants.rst``).
 
@@ -113,6 +143,70 @@ and ``binner`` and failed at ``binner-eco1`` on the record check alone::
 The change's rows in ``runs/signoff.csv`` had been written by runs with
 ``--only`` and ``--record``, none of which ran the goals check that computes
 that figure. Commit eb61b4a records it (-3).
+
+Figures against the targets
+---------------------------
+
+The figures below come from the release run's sign-off of ``binner-eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1 top (``binner-eco1``)
+   * - core clock, 1.176 ns at every corner
+     - slack >= 0
+     - setup +18.1 ps (SS), hold +9.6 ps (FF)
+   * - AXI clock, 2.352 ns, and the phase limits of release 1.0
+     - ``axi_clk`` 38 ps late, 39 ps early
+     - held: worst hold between the clocks 38.3 ps and 40.5 ps (FF), on release 1.0's paths; the new ones hold at least 50.8 ps
+   * - scan shift
+     - 10 ns
+     - met in shift mode at every corner; chains 0 and 3 one flip-flop longer, no chain mixing the clocks
+   * - frozen base
+     - no base cell moved; ports, pins, pin order and outline kept
+     - 0 cells moved, 0 removed, 0 resized; 46 added, 1,953 nets rerouted
+   * - equivalence with the patched synthesis
+     - proved
+     - proved, register by register
+   * - static IR drop
+     - 2.0% at the top, 3% in all
+     - 1.576%; with the partition's 0.64%, 2.22%
+   * - DRC, LVS, routing
+     - no violation
+     - 0, clean, 0
+   * - release 1.0 testbench on the changed netlists
+     - every run passes
+     - 12 of 12 at gate level (``make check-eco-release-bench``)
+
+.. list-table:: The change against the release 1.0 top
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells (taps and fillers aside)
+     - 13,641
+     - 13,687 (46 added: 9 of command logic, 2 for clear, 31 reset gates, 2 flip-flops, 2 hold cells)
+   * - nets rerouted
+     -
+     - 1,953 (97 by the script, the rest neighbours that the router moved)
+   * - setup slack, SS / FF
+     - +18.6 / +333.7 ps
+     - +18.1 / +333.5 ps
+   * - hold slack, SS / FF
+     - +19.0 / +9.0 ps
+     - +19.5 / +9.6 ps
+   * - power on the workload
+     - 280.50 mW
+     - 280.51 mW
+   * - static drop at the top
+     - 1.576%
+     - 1.576%
+   * - DRC violations
+     - 0
+     - 0
 
 Hand-off manifest
 -----------------
@@ -186,12 +280,6 @@ the checks that release 1.0 runs, and the three of the change:
 The step ``checks-final`` gave the base top release 1.0's figures (flat
 setup +72.3 ps, hold +9.0 ps).
 
-Against release 1.0, the router's moves of neighbouring wires cost the
-slowest paths between the clocks some setup at the slow corner: ``axi_clk``
-to ``clk`` went from +72.6 to +68.2 ps and ``clk`` to ``axi_clk`` from
-+472.0 to +421.5 ps, flat over both levels. Hold between the clocks, which
-sets the phase limits, did not fall.
-
 After the release
 -----------------
 
@@ -209,8 +297,20 @@ faults`` with the same figures, in 2,023 s, drc the last check. The full
 ``make signoff`` from a clean checkout has not been repeated on these
 commits.
 
-Not checked
------------
+Known weaknesses and what was not checked
+-----------------------------------------
+
+The router moved 1,856 neighbouring nets to route the change's 97, which
+cost the slowest paths between the clocks some setup at the slow corner:
+``axi_clk`` to ``clk`` went from +72.6 to +68.2 ps and ``clk`` to
+``axi_clk`` from +472.0 to +421.5 ps, flat over both levels. Hold between
+the clocks, which sets the phase limits, did not fall.
+
+The bench's model of issue cycles ignores credit stalls. The clear tests
+therefore pace their traffic, and a credit watch fails any run in which the
+model would be wrong. A byte-1 carry flag kept through a clear is caught
+only by ``clear_carry_long``, which is outside the sign-off list and runs in
+``make checks-eco``.
 
 The release ran on one machine. The abstract was read by the open timer and
 checked against the routed top, but no router used it at chip level. The

@@ -1,12 +1,44 @@
 Release 1.2
 ===========
 
-Release 1.2 is the 900 MHz grade of release 1.1 (``runs/grade-900-start.rst``
-and ``runs/grade-900-route.rst``). Its release commit is c307360. The build
-below was made from a clean checkout of commit b3ed2eb, with ``build``
-linked to an empty folder; c307360 differs from b3ed2eb only in the order
-of the two grade sign-off runs in ``make signoff`` and in documents and run
-records (``git diff --stat b3ed2eb c307360``: ``Makefile``, ``README.rst``,
+Release 1.2 is the 900 MHz speed grade of release 1.1, for a faster part of
+the same chip: release 1.1's function with ``clk`` at 1.111 ns and
+``axi_clk`` at 2.222 ns, as a drop-in replacement. The modules, views and
+cells keep the names ``binner`` and ``binner_partition``. The grade is told
+apart by its sign-off configurations (``signoff/binner_partition_900.toml``
+and ``signoff/binner_900.toml``), its constraints (the files named with
+``_900`` in ``constraints/``), its build folder (``build/grade_900``, made
+by any target with ``-900`` appended) and its hand-off folder
+(``build/grade_900/handoff``, ``make handoff-900``). Releases 1.0 and 1.1
+still build and sign off from the release 1.2 checkout.
+
+The released layouts were first timed again at the grade's clocks
+(``runs/grade-900-start.rst``). The only failing class was the raster
+link's ready into each partition, -46.6 ps at the top as the partitions'
+timing views give it. The paths from ``axi_clk`` to ``clk`` kept +3.2 ps,
+which would narrow the published clock phase window from 38 ps to 3 ps, and
+the AXI read decode, which the architecture expected to bind, kept
++210.5 ps. Both levels were therefore built again from synthesis
+(``runs/grade-900-route.rst``). The partition was built with the ready's
+budget derived again from the top (650 ps outside), which rebuilt the
+link's free count and took the ready's setup arc in the slow view from 318
+to 390 ps down to 176 to 215 ps. The top was built from release 1.1's
+sources at the grade's clocks, with release 1.1's clock phase window
+written into the uncertainty between the clocks, so that sign-off holds all
+four crossings to it. It also has a hold margin of 16 ps, because the
+grade's partitions move the mean clock arrival from which flat timing
+counts the top's input budgets. The RTL is unchanged, and the grade has no
+patch of its own. The sign-off's ``[frozen]`` tables hold the top's
+outline, ports, pins and pin order to release 1.1's routed top, and the
+partition's to the released partition. The bump points are release 1.1's.
+The grade's own checks, its hand-off and its section of the exit report
+(``make exit-report-grade``) complete the release.
+
+Its release commit is c307360. The build below was made from a clean
+checkout of commit b3ed2eb, with ``build`` linked to an empty folder.
+c307360 differs from b3ed2eb only in the order of the two grade sign-off
+runs in ``make signoff`` and in documents and run records (``git diff
+--stat b3ed2eb c307360``: ``Makefile``, ``README.rst``,
 ``checks/exit_report.py``, ``doc/integration.rst``, ``runs/README.rst``,
 ``runs/grade-900-route.rst``), so every stage's inputs are the same.
 
@@ -145,6 +177,101 @@ The checks of ``binner_900 --release``, times left out::
    exceptions=2 excepted_endpoints=0 binning_excess_cycles=-3
    SIGNOFF PASS binner_900: 31 passed; not applicable: antenna, rebuilt, faults
 
+Figures against the targets
+---------------------------
+
+The figures below are those of the release run, and equal those of the
+recording runs on the development build, whose DEF and netlists are the
+same. The static drop and the power rest on typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``binner_partition_900``
+     - ``binner_900``
+   * - core clock, 1.111 ns at every corner
+     - slack >= 0
+     - setup +71.0 ps (SS), hold +15.8 ps (FF)
+     - setup +52.0 ps (SS), hold +14.4 ps (FF)
+   * - AXI clock, 2.222 ns
+     - slack >= 0
+     -
+     - met within the setup and hold above
+   * - clock phase window
+     - ``axi_clk`` 38 ps late and 39 ps early at the pins
+     -
+     - held by the constraints; measured without it: 69.3 ps late (hold from ``clk`` to ``axi_clk`` at FF) and 84.3 ps early (hold from ``axi_clk`` to ``clk`` at FF)
+   * - scan shift
+     - 10 ns
+     - met at every corner
+     - met at every corner
+   * - face of release 1.1
+     - outline, ports, pins and pin order kept
+     - kept (frozen, 4 of 4)
+     - kept (frozen, 4 of 4)
+   * - static IR drop
+     - 1.0% and 2.0%, 3% in all
+     - 0.622%
+     - 1.665%; 2.287% with the partition's
+   * - RVT share, SLVT
+     - at least 30%, none
+     - 90.2%, none
+     - 66.5%, none
+   * - function
+     - the bench passes; binning, replay and turnaround goals
+     - 2,295 cycles against 2,298, 0 idle, turnaround 10
+     - the same; mutants 27 of 30 and 20 of 20
+   * - DRC, LVS, routing, equivalence
+     - clean, proved
+     - 0, clean, 0, proved
+     - 0, clean, 0, proved
+
+.. list-table:: Release 1.1 at 850 MHz against release 1.2 at 900 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, SS: partition / top
+     - +117.8 / +18.1 ps
+     - +71.0 / +52.0 ps
+   * - setup, FF: partition / top
+     - +262.9 / +333.5 ps
+     - +206.2 / +322.4 ps
+   * - hold, SS: partition / top
+     - +40.2 / +19.5 ps
+     - +39.5 / +42.4 ps
+   * - hold, FF: partition / top
+     - +15.9 / +9.6 ps
+     - +15.8 / +14.4 ps
+   * - clock phase window (limit, then measured)
+     - 38 ps late, 39 early; 38.3 and 40.5 ps
+     - 38 ps late, 39 early; 69.3 and 84.3 ps
+   * - power on the workload
+     - 280.5 mW
+     - 296.3 mW
+   * - static drop: partition / top
+     - 0.639% / 1.576%
+     - 0.622% / 1.665%
+   * - cells, routed: partition / top
+     - 20,569 / 13,687
+     - 21,100 / 14,870
+   * - hold cells: partition / top
+     - 2,061 / 686
+     - 2,694 / 1,508
+   * - LVT share: partition / top
+     - 7.0% / 26.3%
+     - 9.8% / 33.5%
+   * - ``clk`` insertion at SS, mean: top / partitions' flip-flops
+     - 492.4 / 518.0 ps
+     - 484.6 / 502.3 ps
+   * - ``axi_clk`` insertion at SS, mean
+     - 493.3 ps
+     - 478.8 ps
+
 Sums
 ----
 
@@ -242,3 +369,22 @@ has one set of RC rules for every corner, and release 1.1's three files
 differed only in the last digit of some values. The partition's abstract is release 1.1's, byte for
 byte (``88af4aa25cd52acb``), because its outline, pins and obstructions are
 drawn by the same scripts.
+
+Known weaknesses and what was not checked
+-----------------------------------------
+
+The partition's timing view gives the ready's setup arc about 50 ps above
+the partition's own timing of the same paths. The cause was not traced, and
+the grade's budget for the ready carries it instead. The window of the
+partition's ready to hold (the minimum of its budget) was tried at -30 ps
+and dropped, since the flow then left hold misses after the tree.
+
+The faster grade took more hold cells (2,694 a partition against 2,061, and
+1,508 at the top against 686, with 16 ps of the top's margin being for flat
+timing's reference, ``runs/grade-900-route.rst``) and more LVT (9.8% and
+33.5% against 7.0% and 26.3%).
+
+The release run moved from b3ed2eb to c307360 after the fix of the order
+of the two grade sign-off runs (Verdicts), so ``make signoff RELEASE=1.2``
+was not run start to finish on c307360. CI's time with the grade's steps
+was measured only with a sign-off run beside it.
