@@ -526,3 +526,470 @@ The sign-off command was not run on either level, so the sign-off netlists,
 the rest of the checks of ``checks-final`` and flat timing across the levels
 were not run. The routed length of the scan links was not read. The SRAM
 figures rest on the typical-only macro view and are estimates.
+
+Hold cells of the 900 MHz grade
+-------------------------------
+
+Release 1.2, the 900 MHz grade, holds 2,694 hold cells in the partition
+against the 2,061 of release 1.1, and 1,508 at the top against 686. The
+cells of both releases were sorted into classes at each level, to find what
+added them and to give release 1.3 a baseline. Every table below keeps a
+column for release 1.3, to be filled from its build with the commands at
+the end of this record.
+
+Release 1.2 was read on the clean release build of commit b3ed2eb (build
+folder ``grade_900``), whose routed DEFs are those of the release record's
+manifest (partition ``9063834f44c97534``, top ``f4024b4dadf2c663``).
+Release 1.1 was read on a development build whose DEFs are the release's
+(partition ``fc65e4fffb0a5d32``, top with the counter clear
+``c3f5f1f9151a7382``), with its own kit and partition views.
+
+The partition was read with ``flow/scripts/report_hold_classes.tcl``,
+unchanged, because both grades name the repair's cells ``hold*``. On
+release 1.1's partition it gives again the figures of the section Chains in
+leaf order in the flow (198 cells on flop to flop scan links, 1,052 on SRAM
+inputs, 514 on input ports). The hold margin of the partition is 10 ps in
+both grades.
+
+The top was read with ``flow/scripts/report_top_hold_classes.tcl``. It
+loads a routed top's ``final.odb``, the partition views and the top's
+extracted ``final.spef`` at one corner, then the constraints, so that the
+port budgets count from reference registers picked on the extracted trees.
+Its worst hold slack at the fast corner is +15.5 ps on release 1.2's top
+and +9.9 ps on release 1.1's, where the summaries of the route stage and of
+the ECO reported +15.6 and +9.3 ps. It counts the cells of the repair
+(``hold*``) and of an ECO (``*_hold_cell*``), so release 1.1's top has 688,
+the 686 of its base layout and the two of the counter clear. Each cell is
+counted in the class of the worst hold path through it, and each endpoint's
+figures come from its own worst path, as in the partition. The classes are:
+
+- input ports by interface (``geom_``, ``s_axi_``, ``rastN_ready``, the two
+  resets and scan), whatever register or partition pin captures them
+- crossings between ``clk`` and ``axi_clk``, wherever they start and end,
+  because their hold uncertainty carries the clock phase window
+- paths into partition pins and out of partitions into top registers,
+  named by the partition pin
+- paths from a partition pin to an output port
+- scan links and other paths between the top's own registers
+
+Endpoints are counted below 0, 6 and 16 ps of slack without cells. The
+top's repair worked to a margin of 6 ps in release 1.1 and of 16 ps in
+release 1.2 (run record 900 MHz grade: route chosen for each level, section
+Flat hold of the top's inputs).
+
+The slow and typical corners were read with ``TOP_CORNER`` too. Their worst
+hold slacks are +42.6 and +25.7 ps on release 1.2's top and +20.8 and +18.5
+ps on release 1.1's, so the classes are counted at the fast corner. Only
+release 1.1's ready needs its cells more at the slow corner, where 5 of its
+8 endpoints lie below 0 ps without them. The partition script times both
+corners together, and its slow corner binds nowhere on either release.
+
+Partition by class
+------------------
+
+.. list-table:: Partition, hold cells by endpoint class
+   :header-rows: 1
+
+   * - Endpoint class
+     - Release 1.1 cells
+     - Release 1.1 endpoints
+     - Release 1.2 cells
+     - Release 1.2 endpoints
+     - Release 1.3 cells
+     - Release 1.3 endpoints
+   * - SRAM write data
+     - 782
+     - 135
+     - 1,204
+     - 285
+     -
+     -
+   * - SRAM write mask
+     - 12
+     - 5
+     - 173
+     - 57
+     -
+     -
+   * - SRAM address
+     - 211
+     - 40
+     - 202
+     - 42
+     -
+     -
+   * - SRAM enable
+     - 47
+     - 10
+     - 51
+     - 10
+     -
+     -
+   * - flop to flop, scan input
+     - 198
+     - 179
+     - 228
+     - 216
+     -
+     -
+   * - flop to flop, data input
+     - 296
+     - 268
+     - 276
+     - 232
+     -
+     -
+   * - input port to flop, data input
+     - 500
+     - 173
+     - 549
+     - 192
+     -
+     -
+   * - input port to flop, scan input
+     - 14
+     - 4
+     - 11
+     - 4
+     -
+     -
+   * - output port
+     - 1
+     - 1
+     - 0
+     - 0
+     -
+     -
+   * - total
+     - 2,061
+     - 815
+     - 2,694
+     - 1,038
+     -
+     -
+
+The SRAM inputs took 578 cells more (1,630 against 1,052), and the input
+ports 46 more. The flop to flop classes moved by 10 cells together. By the
+stage logs, the clock tree stage added 1,600 cells in release 1.1 and 2,119
+in release 1.2, and the route stage 463 and 577.
+
+.. list-table:: Partition, requirement at the fast corner (ps, means over the endpoints)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - SRAM write data, tree skew
+     - 15.5
+     - 14.2
+     -
+   * - SRAM write data, required
+     - 87.7
+     - 86.2
+     -
+   * - SRAM write data, data path without cells
+     - 62.7
+     - 63.2
+     -
+   * - SRAM write mask, tree skew
+     - 12.9
+     - 24.4
+     -
+   * - SRAM write mask, required
+     - 86.0
+     - 96.9
+     -
+   * - input port to flop, data input, data path without cells
+     - 13.0
+     - 15.5
+     -
+   * - SRAM endpoints below 0 ps without cells
+     - 188
+     - 365
+     -
+
+The growth lies at the mask macros, whose clock pins now arrive later
+against the registers that write them. The script's SRAM classes mix the
+record and the mask macros, so a second session on both builds, whose
+script is not in the repository, counted each cell at the macro that ends
+the worst path through it and timed every SRAM input pin at the fast
+corner. The mask macros (``fakeregfile_128x64``) took 860 cells against
+198, and the record macros (``fakeram_256x128``) 770 against 854. At the
+256 write data pins of the mask macros the tree skew rose from 14.2 to 21.7
+ps and the requirement from 84.2 to 94.5 ps, while the data paths without
+cells fell from 75.4 to 69.2 ps, so 239 of the pins miss zero slack without
+cells, against 156. At the record macros' write data the tree skew fell
+from 14.3 to 6.4 ps and the requirement from 86.4 to 77.8 ps. A cell is
+counted in the class of its worst path, and a chain can serve several pins.
+Every one of the 768 write data and write mask pins has cells on its worst
+path in both releases, but only 140 and 342 of them end the worst path of a
+cell, so the split between the two classes moves with small changes of
+slack. They are best read together (794 and 1,377 cells).
+
+The ready budget of the grade (650 ps outside, minimum 0) added about 33
+cells inside the partition. The ready's logic was built for 426 ps, and in
+the same session ``rast_ready`` starts the worst hold path of 21 endpoints
+against 14, with a mean data path of 48.2 ps without cells against 57.6 ps.
+The cells on paths from ``rast_ready`` rose from 12 to 45, which is most of
+the input port classes' 46. The ``bcast_data`` inputs took 487 cells
+against 472.
+
+All SRAM figures rest on the typical-only macro view (library hold 50 ps)
+and are estimates. Release 1.3 puts a gate in front of every SRAM clock pin
+and must keep each pin's skew to its registers at release 1.2's. The write
+mask's tree skew and the SRAM cell counts above are the figures to compare.
+
+Top by class
+------------
+
+.. list-table:: Top, hold cells by endpoint class, fast corner
+   :header-rows: 1
+
+   * - Endpoint class
+     - Release 1.1 cells
+     - Release 1.1 endpoints
+     - Release 1.2 cells
+     - Release 1.2 endpoints
+     - Release 1.3 cells
+     - Release 1.3 endpoints
+   * - partitions to output ports, ``rast_data``
+     - 334
+     - 167
+     - 970
+     - 488
+     -
+     -
+   * - ``geom_`` inputs
+     - 232
+     - 172
+     - 203
+     - 129
+     -
+     -
+   * - ``s_axi_`` inputs
+     - 25
+     - 25
+     - 29
+     - 25
+     -
+     -
+   * - ``rastN_ready`` inputs to partitions
+     - 9
+     - 8
+     - 8
+     - 8
+     -
+     -
+   * - reset inputs
+     - 4
+     - 2
+     - 4
+     - 2
+     -
+     -
+   * - scan inputs
+     - 8
+     - 4
+     - 6
+     - 3
+     -
+     -
+   * - ``axi_clk`` to ``clk``
+     - 20
+     - 11
+     - 136
+     - 42
+     -
+     -
+   * - ``clk`` to ``axi_clk``
+     - 0
+     - 0
+     - 46
+     - 17
+     -
+     -
+   * - scan links, ``clk``
+     - 44
+     - 44
+     - 89
+     - 87
+     -
+     -
+   * - register to register, ``clk``
+     - 10
+     - 6
+     - 16
+     - 13
+     -
+     -
+   * - out of partitions, ``credit_return``
+     - 2
+     - 1
+     - 1
+     - 1
+     -
+     -
+   * - total
+     - 688
+     - 440
+     - 1,508
+     - 815
+     -
+     -
+
+No cell lies on a path from the top's registers into a partition pin in
+either release. Release 1.1's two ECO cells are counted in ``axi_clk`` to
+``clk`` and in ``s_axi_`` inputs.
+
+.. list-table:: Top, figures at the fast corner (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - early clock arrival, mean of the top's ``clk`` registers
+     - 281.5
+     - 278.4
+     -
+   * - early clock arrival, mean of the top's ``axi_clk`` registers
+     - 264.5
+     - 257.2
+     -
+   * - early clock arrival, mean of the partition clock pins
+     - 175.3
+     - 169.9
+     -
+   * - ``rast_data`` outputs, tree skew from the partition pin
+     - 107.5
+     - 109.7
+     -
+   * - ``rast_data`` endpoints with cells, slack without cells, mean and least
+     - 37.3 / 31.4
+     - 34.1 / 22.3
+     -
+   * - ``axi_clk`` to ``clk``, uncertainty and required
+     - 8.0 / 70.7
+     - 40.5 / 97.5
+     -
+   * - ``clk`` to ``axi_clk``, uncertainty and required
+     - none
+     - 46.0 / 60.3
+     -
+   * - scan links, endpoints below 6 and below 16 ps without cells
+     - 2 / 44
+     - 10 / 86
+     -
+   * - ``geom_`` inputs, required and data path without cells
+     - 52.1 / 31.1
+     - 55.1 / 28.6
+     -
+   * - ``rastN_ready``, library hold of the view and required
+     - 76.4 / 1.6
+     - 74.9 / -2.9
+     -
+
+Of the 820 cells more, 636 lie on the raster outputs, 162 on the crossings
+between the clocks and 45 on scan links. The input ports took 28 fewer.
+Release 1.2's top added 412 cells in the clock tree stage and 1,096 in the
+global route stage, against 203 and 483 in release 1.1's base layout.
+
+Raster outputs. Each partition launches ``rast_data`` about 108 ps before
+the port's reference register, because its clock pin takes the view's
+insertion delay, and the output's minimum delay of 0 counts from that
+register. The path through the view and the port buffer covers it with 40
+to 50 ps to spare on average, and no endpoint of this class misses 16 ps
+without cells in either release. All 970 cells of release 1.2 (334 of
+release 1.1) were added by the hold repair of the global route stage, which
+also pads endpoints that meet the margin only narrowly. In both layouts
+every raster output with less than 38.3 ps of slack without cells at the
+fast corner took cells, and none with more than 41.9 ps. Over all 1,288
+raster outputs the mean slack without cells fell from 49.9 to 42.5 ps. The
+requirement after the partition pin's clock grew by 3.4 ps and the path
+through the view and the port buffer shortened by 4.0 ps, so 488 outputs
+fell inside that band against 167. These figures come from a session on
+both builds whose script is not in the repository. The partition clock pins
+sit 5.4 ps earlier at the fast corner and the reference register 3.5 ps
+earlier. The top balances each partition pin with the midpoint of its
+view's earliest and latest sink at the slow corner, and the grade's view
+spans 194.3 to 285.1 ps there against 197.6 to 271.5 ps.
+
+Clock phase window. The grade's constraints carry release 1.1's window in
+the hold uncertainty between the clocks, 46 ps from ``clk`` to ``axi_clk``
+and 47 ps from ``axi_clk`` to ``clk``, against 8 ps. The crossings took 182
+cells against 20. The ``clk`` to ``axi_clk`` endpoints keep at least 1.2 ps
+without cells, so without the window none of them would need a cell. The
+``axi_clk`` registers also sit 21.2 ps before the ``clk`` registers at the
+fast corner, against 17.0 ps, which takes hold from the paths from
+``axi_clk`` to ``clk``. The uncertainty of that class reads 40.5 ps on
+average because some of its endpoints have their worst path inside ``clk``.
+
+Hold margin. The scan links took 89 cells against 44. Of their 87
+endpoints, 86 lie below 16 ps without cells and only 10 below 6 ps, so
+nearly all of these cells are the 16 ps margin's. The margin also adds to
+the crossings and to the padding of the raster outputs. The global route
+stage of release 1.2's top was run again in a scratch folder on the build's
+``cts.odb``, repaired to 16 ps in the clock tree stage, at 2 threads with
+the top's scripts of b3ed2eb. With the 16 ps margin it gave the build's
+figures exactly (1,096 cells added, 970 of them on raster outputs, fast
+hold +16.1 ps). With a 6 ps margin it added 799 cells, 710 of them on
+raster outputs, and left fast hold at +13.2 ps. A trial of both stages from
+``place.odb`` was discarded, because at 2 threads the clock tree stage did
+not give the build's figures (419 cells against 412, fast hold +6.4 ps
+after the stage against +16.0 ps). The trial scripts are not in the
+repository.
+
+Input ports and the ready. The ``geom_`` inputs took 203 cells against 232,
+and every one of their endpoints misses zero without cells in both
+releases, so neither the margin nor the window adds to them. The ready into
+each partition keeps its eight endpoints and took 8 cells against 9. The
+ready budget of the grade added no cell at the top, and its effect lies
+inside the partition.
+
+Counting release 1.3
+--------------------
+
+Release 1.3 builds under the grade's configurations, in the build folder
+``build/grade_900``. From the repository's root, with ``$PNR_RUN`` the
+layout tool's command line from ``tools/tools.mk``, the partition::
+
+    PARTITION_SETTINGS=flow/partition/settings.tcl FLOW_SCRIPTS=flow/scripts \
+      PNR_HOOKS=tools/hooks KIT_TCL=build/grade_900/kit/kit.tcl \
+      RESULTS=build/grade_900/partition VIEWS=build/grade_900/partition/views \
+      SDC_FUNC=constraints/binner_partition_900.func.sdc \
+      $PNR_RUN flow/scripts/report_hold_classes.tcl
+
+and the top::
+
+    KIT_TCL=build/grade_900/kit/kit.tcl TOP_RESULTS=build/grade_900/top \
+      PARTITION_VIEWS=build/grade_900/partition/views \
+      TOP_SDC=constraints/binner_900.func.sdc \
+      $PNR_RUN flow/scripts/report_top_hold_classes.tcl
+
+Release 1.2's builds are read with the same lines. Release 1.1's top was
+read with its own kit, layout, views and constraints::
+
+    KIT_TCL=build/kit/kit.tcl TOP_RESULTS=build/eco/counter_clear/layout \
+      PARTITION_VIEWS=build/partition/views TOP_SDC=constraints/binner.func.sdc \
+      $PNR_RUN flow/scripts/report_top_hold_classes.tcl
+
+``TOP_CORNER=slow`` or ``typical`` reads another corner.
+``HOLD_CELLS=FILE`` writes each cell's name and class to a file, and the
+hold cells named in the top's ``cts.def`` then split the classes by stage,
+as above. Each run takes under 10 s, and neither script writes into the
+build. The top's flow now repairs the input ports to 16 ps and every other
+path to 6 ps, so release 1.3's counts below 6 and 16 ps compare with both
+releases above. The stage logs give the cells added in each stage.
+
+What the grade's counts leave out
+---------------------------------
+
+The slack without cells leaves out the load that a chain's first cell takes
+off its driver, and reads a little low. The figures by SRAM macro, by
+raster output and of the ready's paths inside the partition come from
+sessions whose scripts are not in the repository. Flat timing across both
+levels was not read for the classes, so a top cell's class rests on the
+partition views. The margin trial covers the global route stage alone.
+Release 1.3's columns are empty until its build exists.
+
