@@ -93,11 +93,14 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_GDS_STAMP) $(PARTITION_DIR)/final.def
 	else tail -25 $(PARTITION_DIR)/logs/5_gds.log; rm -f $@; exit 1; fi
 
 # abstract and timing views from the routed design, one session a corner
+# The grade's views are timed without the router's aim (release 1.3).
+PARTITION_VIEWS_AIM := $(if $(GRADE),VIEWS_AIM=off)
 PARTITION_VIEWS_STAMP := $(call stamp,partition-views,$(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) \
-	flow/partition/views.tcl flow/scripts/read_constraints.tcl flow/scripts/report_sram_clocks.tcl,$(PNR_RUN))
+	flow/partition/views.tcl flow/scripts/read_constraints.tcl flow/scripts/report_sram_clocks.tcl \
+	tools/hooks/partition_views.tcl,$(PNR_RUN) $(PARTITION_VIEWS_AIM))
 
 $(PARTITION_VIEWS)/binner_partition_%.lib: $(PARTITION_VIEWS_STAMP) $(PARTITION_DIR)/final.odb
-	@$(call partition_stage,flow/partition/views.tcl,3_views_$*,CORNER=$*)
+	@$(call partition_stage,flow/partition/views.tcl,3_views_$*,CORNER=$* $(PARTITION_VIEWS_AIM))
 
 $(PARTITION_VIEWS)/binner_partition.lef: $(PARTITION_VIEWS)/binner_partition_SS.lib ;
 

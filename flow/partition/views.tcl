@@ -14,6 +14,14 @@ set ::clock_tree_built 1
 set sdc_file $::env(SDC_FUNC)
 source $::env(FLOW_SCRIPTS)/read_constraints.tcl
 set_propagated_clock [all_clocks]
+
+# The routed database keeps the router's timing aim, whose factors the
+# model would fold into every arc (35 ps on the ready's setup at SS in
+# release 1.2), so the grade's views are written without it, as sign-off
+# and flat timing read the partition. The 850 MHz views stay as released.
+if {[info exists ::env(VIEWS_AIM)] && $::env(VIEWS_AIM) eq "off"} {
+  source $::env(PNR_HOOKS)/partition_views.tcl
+}
 source $KIT_PLATFORM_DIR/setRC.tcl
 extract_parasitics -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules -for_timing
 
