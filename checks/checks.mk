@@ -239,11 +239,46 @@ check-clock-skew-bad: $(ESTIMATE_DIR)/partition/SS.spef
 		> $(CHECKS_BAD)/skew.log 2>&1; then echo "check-clock-skew-bad: the skew check read figures without a clock"; exit 1; fi
 	@grep -m 1 '^FAIL clock_skew' $(CHECKS_BAD)/skew.log
 
+# gated SRAM clocks (the grade, since release 1.3)
+# Every sign-off bench run of the grade on its RTL, with a check at each
+# gated SRAM clock pin that no edge comes with the enable low outside shift.
+# The bench reads its cases from the grade's copy of the sources.
+SRAM_CLOCK_DESIGN := designs/binner_900.json
+SRAM_CLOCK_BENCH = $(addprefix $(abspath $(GRADE_SRC))/,$(shell cat tb/bench.f))
+
+# $(call sram_clock_check,name,files)
+sram_clock_check = mkdir -p $(CHECKS_DIR)/sram_clock/$(1) && \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		$(SRAM_CLOCK_DESIGN) > $(CHECKS_DIR)/sram_clock/$(1)/runs.txt && \
+	period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(SRAM_CLOCK_DESIGN)) && \
+	failed=0; runs=0; \
+	while read -r plusargs; do \
+		runs=$$((runs + 1)); log=$(abspath $(CHECKS_DIR))/sram_clock/$(1)/run$$runs.log; \
+		if ( cd $(GRADE_SRC) && $(call CHECK_RTL_SIM,binner_tb,$(2) $(CURDIR)/checks/sram_clock_check.sv) $$plusargs +period_ns=$$period ) \
+			< /dev/null > $$log 2>&1 && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^FAIL' $$log; then \
+			echo "pass sram_clock $(1) $$plusargs"; \
+		else grep -m 1 '^FAIL' $$log; echo "FAIL sram_clock $(1) $$plusargs, see $$log"; failed=$$((failed + 1)); fi; \
+	done < $(CHECKS_DIR)/sram_clock/$(1)/runs.txt; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+check-sram-clock: $(GRADE_SRC)/applied.txt
+	@$(call sram_clock_check,rtl,$(SRAM_CLOCK_BENCH))
+
+# The check must fail with one mask macro's read clock gate held open by its test enable.
+check-sram-clock-bad: $(GRADE_SRC)/applied.txt
+	@mkdir -p $(CHECKS_BAD)/rtl
+	@python3 checks/bad/sram_gate_open.py $(GRADE_SRC)/rtl/sram_mask.sv $(abspath $(CHECKS_BAD))/rtl/sram_mask.sv
+	@if ( $(call sram_clock_check,bad,$(patsubst %rtl/sram_mask.sv,$(abspath $(CHECKS_BAD))/rtl/sram_mask.sv,$(SRAM_CLOCK_BENCH))) ) \
+		> $(CHECKS_BAD)/sram_clock.log 2>&1; then echo "check-sram-clock-bad: the check passed a gate held open"; exit 1; fi
+	@grep -m 1 '^FAIL sram_clock .*u_read_clock_check' $(CHECKS_BAD)/sram_clock.log || \
+		{ echo "check-sram-clock-bad: no edge found with the read enable low"; exit 1; }
+
 # all checks
 # Each check runs even when an earlier one failed, and the last line counts them.
 CHECK_STEPS := check-scan-partition check-scan-top check-scan-bad check-reset-rtl check-reset-bad \
 	check-vt-mix check-vt-bad check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
-	check-clock-skew check-clock-skew-bad check-partition check-top
+	check-clock-skew check-clock-skew-bad check-partition check-top \
+	$(if $(GRADE),check-sram-clock check-sram-clock-bad)
 
 checks:
 	@passed=0; failed=0; missed=""; \
