@@ -133,7 +133,8 @@ SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
 CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-function-partition ci-place-partition \
-	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top ci-early-grade-partition ci-early-grade-top
+	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top ci-early-grade-partition ci-early-grade-top \
+	ci-sram-clock
 
 .PHONY: ci $(CI_STEPS)
 
@@ -182,6 +183,8 @@ ci-early-grade-partition: place-partition-900
 	$(SIGNOFF) run signoff/binner_partition_900.toml --early $(BUILD)/grade_900/partition/2_place.def -j $(CI_CORES) \
 		--out $(CI_DIR)/binner_partition_900-early
 
+ci-sram-clock: check-sram-clock-900 check-sram-clock-bad-900
+
 ci-early-grade-top: eco-synth-900
 	$(SIGNOFF) run signoff/binner_900.toml --early $(BUILD)/grade_900/eco/counter_clear/synth/synth.v -j $(CI_CORES) \
 		--out $(CI_DIR)/binner_900-early
@@ -191,18 +194,22 @@ ci-early-grade-top: eco-synth-900
 # on the partition and then on the top, and the project's own checks follow.
 # The counter clear of release 1.1 is made on the routed top and signed off
 # at its release bars. The two tops' sign-off runs need only the partition's
-# and go side by side, each on half the cores. Release 1.2, the 900 MHz
-# grade, is built in its own folder; release 1.1's routed top and partition
-# are the start of its frozen face, so they are built first. RELEASE=1.2
-# runs only what release 1.2 needs, and RELEASE=1.1 only releases 1.0 and
-# 1.1; without RELEASE every release is built and signed off.
+# and go side by side, each on half the cores. The 900 MHz grade, release
+# 1.3 since its SRAM clock gating, is built in its own folder; release 1.1's
+# routed top and partition are the start of its frozen face, so they are
+# built first. RELEASE=1.3 runs only what release 1.3 needs, with its
+# hand-off, and RELEASE=1.1 only releases 1.0 and 1.1; without RELEASE every
+# release is built and signed off. Release 1.2 is built from its own commit.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
 SIGNOFF_CORES := 8
 RELEASE ?=
+ifneq ($(filter-out 1.0 1.1 1.3,$(RELEASE)),)
+$(error RELEASE=$(RELEASE): this commit builds releases 1.0, 1.1 and 1.3; release 1.2 is built from commit c307360)
+endif
 SIGNOFF_STEPS_850 := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
 SIGNOFF_STEPS_900 := final-partition-900 final-top-900 signoff-grade checks-final-900
-SIGNOFF_STEPS := $(if $(filter 1.2,$(RELEASE)),final-partition final-top final-eco $(SIGNOFF_STEPS_900),\
+SIGNOFF_STEPS := $(if $(filter 1.3,$(RELEASE)),final-partition final-top final-eco $(SIGNOFF_STEPS_900) handoff-900,\
 	$(SIGNOFF_STEPS_850) $(if $(filter 1.0 1.1,$(RELEASE)),,$(SIGNOFF_STEPS_900)))
 
 # Targets that end in -900 stay off the phony list, which would hide them
