@@ -12,7 +12,9 @@ are the counterexamples of the batch swap models, and T1 was found by the
 testbench. Rows E1 to E5 come from a reading of the counter clear of release
 1.1 and of the ECO that adds it to the routed top of release 1.0, before the
 ECO was written. The figures of E1 were counted in the routed netlist of
-release 1.0.
+release 1.0. Rows S1 to S5 come from a reading of the SRAM clock gating of
+release 1.3 against the kit's SRAM and clock gate views, the clock tree and
+the budgets, before the change was written, and row S6 is the change itself.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,33 @@ release 1.0.
      - serious
      - The ECO writes its views, stand-alone constraints and their checks into a folder of its own, so the release 1.0 hand-off still builds and checks. The new paths between the clocks hold at least 38.3 ps (``clk`` to ``axi_clk``) and 39.9 ps (``axi_clk`` to ``clk``) at the fast corner, or the limits are measured again and published for release 1.1.
      - The hand-off checks of both releases, and the table of worst slack between the two clocks in the integration notes, measured again on the ECO netlist.
+   * - S1
+     - The wrapper's clock gate, ICGx1_ASAP7_75t_R, alone on an SRAM clock pin (25 to 27 fF) gives a rising slew of 220 to 237 ps at TT and 357 to 385 ps at SS, against the sign-off's clock-pin slew of 60 ps at typical and the SRAM views' 227 ps maximum transition. All 80 gated pins fail, and the SRAM tables are read beyond their last index.
+     - serious
+     - The layout sizes each SRAM gate to ICGx8DC_ASAP7_75t_R and places it beside its pin, so the RTL keeps the project's ``clock_gate`` and needs no new cell model. The gated pins' slew is 40 to 42 ps at SS and 18 to 20 ps at FF.
+     - The clocks and electrical checks of ``binner_partition_900``, and the SRAM clock report of the partition's views (25 to 28 ps at the gated pins at TT, in the views' session).
+   * - S2
+     - With the tree ending at the gates' clock inputs, each SRAM pin lags its registers by the gate's delay, about 50 ps at SS and 25 ps at FF with ICGx8DC. At five hold cells for each 50 ps on about 850 SRAM inputs, the hold cells grow by thousands, and the paths that the SRAMs launch lose about 50 ps of setup.
+     - serious
+     - The gates come off the clock for the tree and are fed afterwards where release 1.2's SRAM buffers stood, above the nearest leaf: a record macro's gate directly, a mask macro's two gates behind a shared buffer of the leaf's kind, as its pins were. Each pin keeps about release 1.2's lag behind the registers it exchanges data with.
+     - The SRAM clock report of the partition at SS and FF against release 1.2's, and the hold cells by class at both levels (run record SRAM clock gating, and Hold cells of the partition).
+   * - S3
+     - The power goals were derived from the duty of the top's workload, but the sign-off takes the partition's power from the partition's own run, and the top counts each copy at that figure. With 12.05 mW fixed and 24.2 mW of SRAM clock energy at full duty, 20 mW holds only below 32.9% duty in that run.
+     - minor
+     - The duty of every SRAM clock pin in the run that gives each level's power was measured first, and the expected figures computed from it (15.3 mW a partition, 128.5 mW for the block).
+     - The power record of release 1.2 by group and duty (run record SRAM clock gating: starting point) and the ``power_mw`` goals of both grade configurations.
+   * - S4
+     - The plan had mutants that hold a gate's enable at 1 shown equal by the equivalence tool and caught by a probe. The equivalence tool keeps the SRAM as a black box whose clock pin is a compare point, so such a mutant is never equal, and a probe written only for mutants would test the sign-off's own check.
+     - minor
+     - Both were dropped. The locked bench and the sign-off's mutant check stand, and a mutant that holds an enable at 0 must be caught. A mutant that holds a gate open through its test pin, which the bench cannot see at the ports, is answered by the project's SRAM clock check.
+     - The mutant check of both grade configurations on the patched RTL, and ``make check-sram-clock-900`` with its bad input (a read gate's test enable tied high).
+   * - S5
+     - The plan kept release 1.2's top if it signed off with the new partition views, but in a clean checkout of release 1.3 no target rebuilds release 1.2's top database, and the timing ECO fallback had no base.
+     - minor
+     - The top is built again from its unchanged sources and scripts against the new partition views and signed off in full, with flat timing across both levels.
+     - The release run of release 1.3 from a clean checkout: SIGNOFF PASS at ``binner_900`` with ``--release`` and the flat timing check.
+   * - S6
+     - Release 1.2 clocks every SRAM in every cycle, and the kit's views bill each edge of every SRAM clock pin at 1.345 pJ whatever the enables: 24.2 mW of each partition's 36.25 mW.
+     - change
+     - Each SRAM wrapper gates its own clock pins by the access enable that the macro sees (chip enable; read enable for ``rclk``, write enable for ``wclk``), ten gates a partition, test enable on ``scan_en``. Only the wrappers and the partition's instances of them change, as a patch of the grade's sources.
+     - The locked bench unchanged on the patched RTL and both netlists, equivalence with the patched synthesis, the mutant checks, ``make check-sram-clock-900``, and the ``power_mw`` goals of both grade configurations.

@@ -524,4 +524,4 @@ A partition takes a word into its input FIFO when ``bcast_valid`` is high and th
 Scan
 ----
 
-``scan_in[k]`` and ``scan_out[k]`` carry chain k. Chains 0 to 3 belong to the top's own flip-flops. Chain 4 + 4p + j is chain j of partition p. Scan flip-flops capture on the rising edge of their clock, and every clock gate passes the clock while ``scan_en`` is high. In shift mode both clocks run at 100 MHz from the tester, and ``scan_en`` is held at 1.
+``scan_in[k]`` and ``scan_out[k]`` carry chain k. Chains 0 to 3 belong to the top's own flip-flops. Chain 4 + 4p + j is chain j of partition p. Scan flip-flops capture on the rising edge of their clock, and every clock gate passes the clock while ``scan_en`` is high, the gates of the SRAM clocks of release 1.3 among them. In shift mode both clocks run at 100 MHz from the tester, and ``scan_en`` is held at 1.

@@ -185,6 +185,20 @@ and power-up contents and the bits of other batches never reach a link. The
 OR of a bin's flags over a batch's slices is the bin's nonempty bit for that
 batch.
 
+In the 900 MHz grade since release 1.3, each SRAM clock pin is gated by the
+macro's own access enable, so that a macro is clocked only in the cycles in
+which it is enabled. The record macro's clock is gated by its chip enable,
+and each port of a mask macro by that port's enable (read enable for
+``rclk``, write enable for ``wclk``), ten gates a partition. Each gate is a
+``clock_gate`` inside the SRAM wrapper, with its test enable on ``scan_en``.
+Its latch holds the enable while the clock is high, so a macro sees a
+rising edge exactly in the cycles in which its enable is set today and does
+at each edge what it did before. Every enable is a flip-flop output or an
+OR of two (the record macro's chip enable is its write or its read). The
+kit's SRAM views bill every clock edge at 1.345 pJ whatever the enables, so
+the power saved is an estimate that rests on those views. A compiled SRAM
+bills an idle edge at a fraction of an access.
+
 Replay
 ------
 
@@ -423,13 +437,19 @@ inside figure of each path above is 65 ps shorter (130 ps against
 
 - the partition takes ``rast_ready`` 650 ps into the cycle (inside 426 ps),
   because the top times the ready through the partition's timing model,
-  whose setup arc stood about 50 ps above the partition's own timing in
-  release 1.1, after two hold cells on the top's side of the ready;
+  whose arcs carried the router's timing aim until release 1.2 (34 ps on
+  the ready's setup at SS). Since release 1.3 the views are written
+  without it and the budget could return to 600 ps, but it is kept;
 - the paths between the two clocks carry the clock phase window of release
   1.1 in their uncertainty: ``axi_clk`` may arrive up to 38 ps after
   ``clk`` and up to 39 ps before it at the block's pins, so ``axi_clk`` to
   ``clk`` paths have 73 ps of setup and 47 ps of hold uncertainty, and
   ``clk`` to ``axi_clk`` paths 74 ps and 46 ps.
+
+Release 1.3 is release 1.2 with the SRAM clocks gated (section Memories),
+under the same configurations, constraints, face and phase window. Its
+partition was laid out anew from synthesis and its top from release 1.1's
+sources against the new partition views.
 
 Floorplan
 ---------
