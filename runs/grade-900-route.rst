@@ -119,3 +119,218 @@ of 16 ps, the 6 ps of release 1.1 and 10 ps for the two references
 (``flow/top/settings.tcl``); 189 cells more, and the setup slack of the
 top fell from +74.2 to +52.1 ps at sign-off, on the crossings from
 ``axi_clk`` to ``clk``, which keep the window.
+
+The ready's arc in the partition's view
+---------------------------------------
+
+The top times ``rastN_ready`` into each partition through the setup and
+hold arcs on ``rast_ready`` in the partition's view. These arcs were traced
+on the release build (clean checkout of b3ed2eb, ``build/grade_900``). One
+layout-tool session a corner loaded ``build/grade_900/partition`` as
+``flow/partition/views.tcl`` loads it (``final.odb``, the grade's
+functional constraints without port drivers, propagated clocks), with the
+views' SPEF in place of a new extraction. ``rast_ready`` and ``clk`` were
+given ideal edges at the table's slew points (0, 20 and 40 ps) and the
+ready was timed to its worst endpoints. The session's own timing model has
+``rast_ready`` tables equal to those of the released SS, TT and FF views,
+so it is the session that wrote them. The same paths were then timed in
+OpenROAD on the database and parasitics of the release sign-off of
+``binner_partition_900``, which reproduced its +71.0 ps at SS, and the
+top's reading was repeated on the release sign-off database of
+``binner_900`` and in flat timing.
+
+At a pair of slews the setup arc is the late data delay from ``rast_ready``
+to the D pin of the worst register, plus that register's setup time, less
+the early propagated clock latency from ``clk`` to its clock pin. The worst
+endpoints are ``u_link.free[1]``, ``u_link.count[1]`` and
+``u_link.free[2]``, behind the three ``FAx1`` cells of the free count. The
+hold arc is the late clock latency plus the hold time less the early data
+delay, worst into the enables of ``u_link.rast_data``. The 5% derates are
+in both arcs. The clock uncertainty, the 650 ps input budget and the
+driving cells of ``constraints/drivers.sdc`` (the clock port's among them)
+are not, so the top adds its own uncertainty once and nothing is counted
+twice. The latency is the routed tree's. With an ideal clock the arc of
+the table below would be 308.7 ps at SS in place of 122.0 ps.
+
+.. list-table:: Setup arc at SS, ideal edges, falling ready, into ``u_link.free[1]`` (ps)
+   :header-rows: 1
+
+   * - Term
+     - Sign-off timing
+     - Layout tool, forecast ended
+     - Layout tool as the views are written
+   * - data delay, ``rast_ready`` to D, late
+     - 293.0
+     - 295.4
+     - 317.6
+   * - setup time
+     - 13.9
+     - 13.3
+     - 25.4
+   * - clock latency, ``clk`` to the clock pin, early, subtracted
+     - 184.2
+     - 186.7
+     - 186.7
+   * - arc of the path
+     - 122.8
+     - 122.0
+     - 156.3
+   * - arc in the timing model at the same slews
+     -
+     - 122.0
+     - 156.1
+
+The sign-off column uses the sign-off's own extraction and the other two
+the views' SPEF. At 0, 20 and 40 ps the model and the path agree within
+0.7 ps in both layout-tool columns, for setup and for hold.
+
+The difference does not come from the clock. The capture latency and the
+view's clock tree paths (184.3 and 275.0 ps at SS) are the same in both
+layout-tool columns. It is the layout tool's sign-off forecast, which the
+hooks of the placement, clock tree and routing stages set for the flow's
+own repairs (``tools/README.rst``, Hooks) and which the routed database
+keeps. ``views.tcl`` reads that database and leaves the forecast on, so the
+timing model carries its factors on top of the derates: 22.3 ps more data
+delay and 12.1 ps more setup time on this path at SS. The partition's
+sign-off and flat timing never apply these factors, but the top's sign-off
+reads them from every arc of the view. OpenROAD's own
+``write_timing_model`` is no way out either, because it sets the derates
+aside while it writes and gives a single value of 98.1 ps, 24 ps below
+the partition's timing.
+
+.. list-table:: Arcs on ``rast_ready``, falling ready, ideal edges unless stated (ps)
+   :header-rows: 1
+
+   * - Arc
+     - Released view
+     - Forecast ended
+     - Difference
+   * - SS setup
+     - 156.1
+     - 122.0
+     - +34.1
+   * - SS setup at the top's slews (``clk`` 29.0 ps, ready 46.4 ps)
+     - 161.7
+     - 126.1
+     - +35.6
+   * - SS hold
+     - 137.8
+     - 104.9
+     - +32.9
+   * - TT setup
+     - 101.6
+     - 80.0
+     - +21.6
+   * - FF setup
+     - 80.9
+     - 63.8
+     - +17.1
+   * - FF hold
+     - 76.8
+     - 54.3
+     - +22.5
+
+The same term is in every arc of the SS view. At the first entry of each
+table, setup arcs on ``bcast_data``
+are 9 to 46 ps higher, hold arcs 7 to 54 ps, late clock-to-output arcs on
+``rast_data`` 28 to 109 ps later and their early arcs 25 to 80 ps earlier,
+and the minimum period is 1068.1 ps against 967.2 ps.
+
+The right arc for the top is the one with the forecast ended and the
+derates kept, because it is what the partition's sign-off and flat timing
+read on the same paths. Views written that way give the top's ready within
+6 ps of flat timing, with the input budget counted in both from the top's
+mean clock arrival (flat timing counts it from the mean over both levels,
+21.1 ps later at SS and 8.0 ps earlier at FF). The corrected view reads
+setup 3.6 ps better than flat timing, mostly from the two extractions and
+the clock pin's load in the view, and hold 5.7 ps worse, so the flat check
+stays the last word on the ready.
+
+.. list-table:: Ready into the partition, worst link (ps)
+   :header-rows: 1
+
+   * - Reading
+     - Setup at SS
+     - Hold at FF
+   * - top through the released views (release sign-off of ``binner_900``)
+     - +117.4 (link 6)
+     - +26.7 (link 7)
+   * - top through views with the forecast ended
+     - +153.0
+     - +47.4
+   * - flat, budget from the top's mean arrival
+     - +149.4
+     - +53.1
+   * - flat, as the flat check counts it
+     - +128.3
+     - +45.2
+
+The fix is to end the forecast in the views session after the constraints
+are read, before anything is timed. The command that ends it is the layout
+tool's own, so it belongs in a hook beside the stage hooks, sourced by
+``views.tcl`` and named in the stamp of the views. The views, and the top
+timed against them, must then be made again. The SPEF of the views does
+not change.
+
+With views written that way the ready's budget can go back to 600 ps
+outside. The released partition meets 650 ps with +71.0 ps at SS, so it
+would keep +121.0 ps at 600 ps. A partition rebuilt at 600 ps that only
+just meets it may have ready paths up to 121 ps longer than today's, and
+the top would then read +32 ps through corrected views, +28 ps flat from
+the top's mean arrival and +7 ps as the flat check counts it. Through views
+like the released ones the same partition would read -3.6 ps at the top, so
+the budget must stay at 650 ps while the views carry the forecast. The
+corrected hold arc also gives the top 20.7 ps more hold at FF on the ready,
+which may let it drop the ``HB1xp67`` hold cell on the ready (52 ps at SS
+on link 6, 22 ps at FF on link 7). That was not laid out or timed.
+
+The 850 MHz partition of the same build (``build/partition``) carries the
+same term, 75.8 ps at SS on its longer ready paths (331.5 against 255.7 ps
+at ideal edges). The start record read its gap of about 50 ps against flat
+timing, whose input budgets count from another mean arrival, and that
+reading was not traced again. No flow script, hook or constraint was
+changed. The corrected views exist only as scratch files of the sessions
+below, the top was not laid out again with them, and TT was not read at the
+top.
+
+The layout-tool sessions ran one corner at a time with two threads. The
+released view was written again as below, and once more with the forecast
+ended (and with the derates at 1.0 for the derate figure)::
+
+   source flow/scripts/read_kit.tcl
+   read_db build/grade_900/partition/final.odb
+   set no_port_drivers 1
+   set ::clock_tree_built 1
+   set sdc_file constraints/binner_partition_900.func.sdc
+   source flow/scripts/read_constraints.tcl
+   set_propagated_clock [all_clocks]
+   source $KIT_PLATFORM_DIR/setRC.tcl
+   read_spef build/grade_900/partition/views/binner_partition_SS.spef
+   write_timing_model -library_name binner_partition_SS -cell_name binner_partition model_SS.lib
+   foreach slew {0 20 40} {
+     set_input_transition $slew [get_ports {rast_ready clk}]
+     report_checks -from [get_ports rast_ready] -path_delay max -group_path_count 6 \
+       -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap}
+     report_checks -from [get_ports rast_ready] -path_delay min -group_path_count 6 \
+       -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap}
+   }
+
+OpenROAD read the kit's SS libraries and the sign-off's
+``layout/final.odb`` and ``parasitics/SS.spef`` of ``binner_partition_900``,
+then ``constraints/binner_partition_900.func.sdc`` (with the port drivers
+for the sign-off figure, without them and with ideal edges for the terms),
+``set_propagated_clock [all_clocks]``, the SPEF again and the same
+``report_checks``. The top was read the same way from the sign-off of
+``binner_900`` with each partition view in turn and timed with
+``report_checks -to [get_pins u_partition_*/rast_ready]``. Flat timing
+loaded both levels as ``checks/flat_timing.tcl`` does, from
+``build/grade_900/checks/flat``, and ran ``report_checks -through [get_pins
+u_partition_*/rast_ready]`` at SS and FF.
+
+Release 1.3 made the fix: the grade's views session sources
+``tools/hooks/partition_views.tcl``, which ends the aim, and the 850 MHz
+views stay as released. On release 1.3's own partition the ready's setup
+arc at SS fell from 153.4 to 119.9 ps at the first slew point and its hold
+arc from 130.1 to 89.7 ps, and the top built against those views holds 685
+hold cells against release 1.2's 1,508 (``sram-gating-route.rst``). The
+budget was kept at 650 ps.
