@@ -240,7 +240,7 @@ signoff-tops: eco-src
 	$(SIGNOFF) run signoff/binner.toml -j $$half > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
 	$(SIGNOFF) run signoff/binner_eco1.toml --release -j $$half > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; wait $$eco || status=1; \
-	tail -1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
+	tail -n 1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
 
 # The grade's top counts each partition copy with the power of the grade's
 # partition run and checks that run's verdict on the same GDS (levels), so
@@ -249,7 +249,7 @@ signoff-grade: eco-src-900
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(SIGNOFF) run signoff/binner_partition_900.toml -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-partition-900.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/binner_900.toml --release -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-top-900.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/logs/signoff-partition-900.log $(BUILD)/logs/signoff-top-900.log; exit $$status
+	tail -n 1 $(BUILD)/logs/signoff-partition-900.log $(BUILD)/logs/signoff-top-900.log; exit $$status
 
 checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
