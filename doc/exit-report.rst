@@ -324,15 +324,18 @@ run. The sign-off runs noted this on power and drop:
 
 .. The 900 MHz grade's section, from the grade's own build folder, follows.
 
-Release 1.2: 900 MHz grade
---------------------------
+Release 1.3: 900 MHz grade with SRAM clock gating
+-------------------------------------------------
 
-Release 1.2 is the function of release 1.1 at 900 MHz, built in a folder of
-its own and signed off as binner_partition_900 and binner_900. Its tables
-follow.
+Release 1.3 is the function of release 1.1 at 900 MHz, built in a folder of
+its own and signed off as binner_partition_900 and binner_900, with a clock
+gate in front of every SRAM clock pin. It replaces release 1.2, whose tables
+are in this report at commit c307360. The power and the drops rest on the
+kit's SRAM views, which bill an idle clock edge like an access, so the saving
+that the gates give is an estimate. Its tables follow.
 
-The tables below come from the build of commit c307360
-(``c30736015bf39fd936bb4802ef1be49a56558ee0``), read from the folder
+The tables below come from the build of commit ebe0e9a
+(``ebe0e9aa756de13cc2003299fa7883b4d7f51e3f``), read from the folder
 ``build/grade_900`` by ``checks/exit_report.py``. The sign-off run of
 ``binner_partition_900`` ended in SIGNOFF PASS, and that of ``binner_900`` in
 SIGNOFF PASS.
@@ -494,30 +497,30 @@ routed layout.
      - 30% floor
      - Tap, fill, decap
    * - synthesis
-     - 16,644
-     - 16,270
-     - 374
+     - 16,704
+     - 16,377
+     - 327
      - 0
      - 0
-     - 97.8%
+     - 98.0%
      - met
      - 0
    * - placement
-     - 17,683
-     - 16,267
-     - 1,416
+     - 17,749
+     - 16,349
+     - 1,400
      - 0
      - 0
-     - 92.0%
+     - 92.1%
      - met
      - 1,785
    * - final
-     - 21,100
-     - 19,025
-     - 2,075
+     - 21,422
+     - 18,720
+     - 2,702
      - 0
      - 0
-     - 90.2%
+     - 87.4%
      - met
      - 0
 
@@ -543,21 +546,21 @@ routed layout.
      - met
      - 0
    * - placement
-     - 9,351
-     - 8,183
-     - 1,168
+     - 9,817
+     - 7,871
+     - 1,946
      - 0
      - 0
-     - 87.5%
+     - 80.2%
      - met
      - 12,090
    * - final
-     - 14,870
-     - 9,886
-     - 4,984
+     - 13,158
+     - 9,291
+     - 3,867
      - 0
      - 0
-     - 66.5%
+     - 70.6%
      - met
      - 0
 
@@ -583,29 +586,29 @@ an estimate.
      - Worst point (um)
    * - ``binner_partition``
      - VDD
-     - 0.622%
-     - 4.35
+     - 0.369%
+     - 2.58
      - 1.0%
      - met
-     - g_mask[2].u_mask.u_macro (55.3, 49.1)
+     - clkbuf_leaf_3_clk (81.5, 40.2)
    * - ``binner_partition``
      - VSS
-     - 0.577%
-     - 4.04
+     - 0.352%
+     - 2.47
      - 1.0%
      - met
-     - g_mask[2].u_mask.u_macro (55.3, 48.7)
+     - clkbuf_leaf_3_clk (81.5, 40.0)
    * - ``binner``
      - VDD
-     - 1.560%
-     - 10.90
+     - 0.654%
+     - 4.57
      - 2.0%
      - met
      - u_partition_6 (399.1, 71.7)
    * - ``binner``
      - VSS
-     - 1.665%
-     - 11.70
+     - 0.698%
+     - 4.88
      - 2.0%
      - met
      - u_partition_1 (167.6, 211.4)
@@ -619,24 +622,24 @@ an estimate.
      - Limit
      - Result
    * - VDD
-     - 0.622% + 1.560%
-     - 2.182%
+     - 0.369% + 0.654%
+     - 1.022%
      - 3.0%
      - met
    * - VSS
-     - 0.577% + 1.665%
-     - 2.243%
+     - 0.352% + 0.698%
+     - 1.050%
      - 3.0%
      - met
    * - worst rail of each level
-     - 0.622% + 1.665%
-     - 2.287%
+     - 0.369% + 0.698%
+     - 1.066%
      - 3.0%
      - met
 
-The workload power that the drops rest on is 36.3 mW at ``binner_partition``
-(32.4 mW in macros) and 296.3 mW at ``binner`` (290.0 mW in macros). At the
-top the eight partitions count as macros, each with the 36.2 mW of its own
+The workload power that the drops rest on is 15.2 mW at ``binner_partition``
+(11.4 mW in macros) and 127.6 mW at ``binner`` (121.4 mW in macros). At the
+top the eight partitions count as macros, each with the 15.2 mW of its own
 run. The sign-off runs noted this on power and drop:
 
 * ``binner_partition``: activity comes from a run without cell delays, so
@@ -648,6 +651,6 @@ run. The sign-off runs noted this on power and drop:
   shapes on M6; VSS over its 24 pin shapes on M6
 * ``binner``: activity comes from a run without cell delays, so glitch power
   is left out
-* ``binner``: each binner_partition counts with the 36.25 mW of its own run
+* ``binner``: each binner_partition counts with the 15.18 mW of its own run
 * ``binner``: static, with ideal supplies: VDD at the 594 points of
   power.sources; VSS at the 495 points of power.sources
