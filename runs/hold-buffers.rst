@@ -533,9 +533,10 @@ Hold cells of the 900 MHz grade
 Release 1.2, the 900 MHz grade, holds 2,694 hold cells in the partition
 against the 2,061 of release 1.1, and 1,508 at the top against 686. The
 cells of both releases were sorted into classes at each level, to find what
-added them and to give release 1.3 a baseline. Every table below keeps a
-column for release 1.3, to be filled from its build with the commands at
-the end of this record.
+added them and to give release 1.3 a baseline. Every table below has a
+column for release 1.3, read with the commands at the end of this record
+from the build of release 1.3's release run (clean checkout of commit
+ebe0e9a, build folder ``grade_900``).
 
 Release 1.2 was read on the clean release build of commit b3ed2eb (build
 folder ``grade_900``), whose routed DEFs are those of the release record's
@@ -602,71 +603,71 @@ Partition by class
      - 135
      - 1,204
      - 285
-     -
-     -
+     - 1,293
+     - 291
    * - SRAM write mask
      - 12
      - 5
      - 173
      - 57
-     -
-     -
+     - 167
+     - 46
    * - SRAM address
      - 211
      - 40
      - 202
      - 42
-     -
-     -
+     - 194
+     - 33
    * - SRAM enable
      - 47
      - 10
      - 51
      - 10
-     -
-     -
+     - 42
+     - 8
    * - flop to flop, scan input
      - 198
      - 179
      - 228
      - 216
-     -
-     -
+     - 185
+     - 170
    * - flop to flop, data input
      - 296
      - 268
      - 276
      - 232
-     -
-     -
+     - 171
+     - 108
    * - input port to flop, data input
      - 500
      - 173
      - 549
      - 192
-     -
-     -
+     - 776
+     - 234
    * - input port to flop, scan input
      - 14
      - 4
      - 11
      - 4
-     -
-     -
+     - 16
+     - 4
    * - output port
      - 1
      - 1
      - 0
      - 0
-     -
-     -
+     - 0
+     - 0
    * - total
      - 2,061
      - 815
      - 2,694
      - 1,038
-     -
-     -
+     - 2,844
+     - 894
 
 The SRAM inputs took 578 cells more (1,630 against 1,052), and the input
 ports 46 more. The flop to flop classes moved by 10 cells together. By the
@@ -683,31 +684,31 @@ in release 1.2, and the route stage 463 and 577.
    * - SRAM write data, tree skew
      - 15.5
      - 14.2
-     -
+     - 13.9
    * - SRAM write data, required
      - 87.7
      - 86.2
-     -
+     - 88.7
    * - SRAM write data, data path without cells
      - 62.7
      - 63.2
-     -
+     - 68.2
    * - SRAM write mask, tree skew
      - 12.9
      - 24.4
-     -
+     - 22.7
    * - SRAM write mask, required
      - 86.0
      - 96.9
-     -
+     - 100.5
    * - input port to flop, data input, data path without cells
      - 13.0
      - 15.5
-     -
+     - 25.8
    * - SRAM endpoints below 0 ps without cells
      - 188
      - 365
-     -
+     - 355
 
 The growth lies at the mask macros, whose clock pins now arrive later
 against the registers that write them. The script's SRAM classes mix the
@@ -758,85 +759,85 @@ Top by class
      - 167
      - 970
      - 488
-     -
-     -
+     - 0
+     - 0
    * - ``geom_`` inputs
      - 232
      - 172
      - 203
      - 129
-     -
-     -
+     - 318
+     - 187
    * - ``s_axi_`` inputs
      - 25
      - 25
      - 29
      - 25
-     -
-     -
+     - 36
+     - 25
    * - ``rastN_ready`` inputs to partitions
      - 9
      - 8
      - 8
      - 8
-     -
-     -
+     - 1
+     - 1
    * - reset inputs
      - 4
      - 2
      - 4
      - 2
-     -
-     -
+     - 5
+     - 2
    * - scan inputs
      - 8
      - 4
      - 6
      - 3
-     -
-     -
+     - 10
+     - 4
    * - ``axi_clk`` to ``clk``
      - 20
      - 11
      - 136
      - 42
-     -
-     -
+     - 114
+     - 35
    * - ``clk`` to ``axi_clk``
      - 0
      - 0
      - 46
      - 17
-     -
-     -
+     - 56
+     - 25
    * - scan links, ``clk``
      - 44
      - 44
      - 89
      - 87
-     -
-     -
+     - 84
+     - 47
    * - register to register, ``clk``
      - 10
      - 6
      - 16
      - 13
-     -
-     -
+     - 61
+     - 50
    * - out of partitions, ``credit_return``
      - 2
      - 1
      - 1
      - 1
-     -
-     -
+     - 0
+     - 0
    * - total
      - 688
      - 440
      - 1,508
      - 815
-     -
-     -
+     - 685
+     - 376
 
 No cell lies on a path from the top's registers into a partition pin in
 either release. Release 1.1's two ECO cells are counted in ``axi_clk`` to
@@ -852,43 +853,43 @@ either release. Release 1.1's two ECO cells are counted in ``axi_clk`` to
    * - early clock arrival, mean of the top's ``clk`` registers
      - 281.5
      - 278.4
-     -
+     - 266.9
    * - early clock arrival, mean of the top's ``axi_clk`` registers
      - 264.5
      - 257.2
-     -
+     - 245.3
    * - early clock arrival, mean of the partition clock pins
      - 175.3
      - 169.9
-     -
+     - 165.1
    * - ``rast_data`` outputs, tree skew from the partition pin
      - 107.5
      - 109.7
-     -
+     - not read
    * - ``rast_data`` endpoints with cells, slack without cells, mean and least
      - 37.3 / 31.4
      - 34.1 / 22.3
-     -
+     - no endpoint with cells
    * - ``axi_clk`` to ``clk``, uncertainty and required
      - 8.0 / 70.7
      - 40.5 / 97.5
-     -
+     - 40.3 / 92.7
    * - ``clk`` to ``axi_clk``, uncertainty and required
      - none
      - 46.0 / 60.3
-     -
+     - 46.0 / 61.5
    * - scan links, endpoints below 6 and below 16 ps without cells
      - 2 / 44
      - 10 / 86
-     -
+     - 22 / 47
    * - ``geom_`` inputs, required and data path without cells
      - 52.1 / 31.1
      - 55.1 / 28.6
-     -
+     - 50.0 / 31.7
    * - ``rastN_ready``, library hold of the view and required
      - 76.4 / 1.6
      - 74.9 / -2.9
-     -
+     - no cell at a partition pin; 2.9 / 45.2 at the one endpoint with a cell, a top register (``u_axi_regs.primitive_taken[4]``)
 
 Of the 820 cells more, 636 lie on the raster outputs, 162 on the crossings
 between the clocks and 45 on scan links. The input ports took 28 fewer.
@@ -947,6 +948,35 @@ each partition keeps its eight endpoints and took 8 cells against 9. The
 ready budget of the grade added no cell at the top, and its effect lies
 inside the partition.
 
+Release 1.3
+-----------
+
+Release 1.3 gates every SRAM clock pin (release record SRAM clock gating:
+route to release 1.3). In the partition the SRAM inputs hold 1,696 cells
+against release 1.2's 1,630, so the plan's bar that they must not grow is
+missed by 66 cells (4%). The write data and mask pins read about as before
+at the fast corner (tree skew 13.9 and 22.7 ps against 14.2 and 24.4 ps,
+data paths without cells a little longer), and 355 SRAM endpoints lie below
+0 ps without cells against 365; the extra cells come from the repair's
+choice of chains on paths that need about as much hold as before, which was
+not traced further. The partition's total grew by 150 cells (2,844 against
+2,694): the flop to flop classes fell by 148, and the input port classes
+took 232 more (792 against 560) on 234 data endpoints against 192. Their
+data paths without cells read 25.8 ps against 15.5 ps, so the growth is not
+plain from the means; its cause was not traced.
+
+At the top, the raster outputs take no cell (970 in release 1.2). The views
+of release 1.3 are written without the router's timing aim, so the top
+reads the partitions' clock-to-output as the partition's own timing does,
+and none of those endpoints comes within the margin. The top's hold margin
+is 16 ps on input ports alone and 6 ps elsewhere. The scan links keep 84
+cells (89), of which 22 endpoints lie below 6 ps without cells; the
+crossings take 170 (182), carrying the phase window as before; the
+``geom_`` inputs take 318 (203) on 187 endpoints (129) that all miss zero
+without cells, under the same 16 ps margin as in release 1.2; their
+required time fell from 55.1 to 50.0 ps, and why more of them miss zero was
+not traced. The top holds 685 cells in all against 1,508.
+
 Counting release 1.3
 --------------------
 
@@ -991,5 +1021,5 @@ raster output and of the ready's paths inside the partition come from
 sessions whose scripts are not in the repository. Flat timing across both
 levels was not read for the classes, so a top cell's class rests on the
 partition views. The margin trial covers the global route stage alone.
-Release 1.3's columns are empty until its build exists.
+Release 1.3's figures by SRAM macro and by raster output were not read.
 
