@@ -210,6 +210,106 @@ and 1.06 mW). In all, on the workload each partition takes 36.3 mW
 (51.8 mA) and the top's own logic 6.3 mW (9.0 mA); on average a VDD bump
 carries 6.4 mA and a VSS bump 7.7 mA.
 
+Release 1.3: SRAM clock gating
+------------------------------
+
+Release 1.3 is release 1.2 with a clock gate in front of every SRAM clock
+pin of the partition, so that each SRAM is clocked only in the cycles in
+which it is enabled (specification, section Memories). It replaces release
+1.2 as release 1.2 replaced release 1.1: the module names, outline, ports,
+pin shapes, pin order, bump points, keep-out, port budgets and clock phase
+window are release 1.2's, and the sign-off of ``binner_900`` checks the
+face against release 1.1's routed DEF as before. Nothing differs at the
+pins. Both levels were laid out anew from synthesis, so every view differs
+in its contents. ``make handoff-900`` writes and checks release 1.3's views
+into ``build/grade_900/handoff``, and its stand-alone constraints are
+committed in ``constraints/handoff/grade_900``.
+
+.. list-table:: Release 1.2 and release 1.3 at the block's pins
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``clk``, ``axi_clk``
+     - 1.111 ns, 2.222 ns
+     - the same
+   * - ``clk`` insertion at SS / TT / FF, mean over the top's flip-flops
+     - 484.6 / 367.2 / 300.7 ps
+     - 465.8 / 352.7 / 288.7 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the partitions' flip-flops
+     - 502.3 / 369.2 / 294.5 ps
+     - 495.4 / 366.0 / 293.3 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the 48 SRAM clock pins
+     - 537.2 / 391.8 / 310.2 ps
+     - 520.9 / 383.6 / 306.1 ps
+   * - ``axi_clk`` insertion at SS / TT / FF, mean over 78 flip-flops
+     - 478.8 / 349.9 / 273.9 ps
+     - 456.4 / 333.7 / 261.5 ps
+   * - clock phase window
+     - ``axi_clk`` up to 38 ps late, 39 ps early, held by the constraints
+     - the same
+   * - power on the workload, TT
+     - 296.3 mW, 423.3 mA
+     - 127.6 mW, 182.3 mA
+   * - static drop, partition / top
+     - 0.622% / 1.665%
+     - 0.369% / 0.698%
+
+The SRAM clock pins are measured after their gates. The insertion ranges at
+the slow corner are 428.1 to 499.7 ps for the top's 1,863 ``clk``
+flip-flops, 438.8 to 548.4 ps for the partitions' 36,152, 449.3 to 583.4 ps
+for the SRAMs and 423.8 to 489.2 ps for the 78 ``axi_clk`` flip-flops.
+
+.. list-table:: Worst slack between the two clocks in release 1.3 (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Slow corner
+     - Typical corner
+     - Fast corner
+   * - ``clk`` to ``axi_clk``, setup
+     - 269.9
+     - 522.4
+     - 617.6
+   * - ``clk`` to ``axi_clk``, hold
+     - 150.3
+     - 104.3
+     - 82.8
+   * - ``axi_clk`` to ``clk``, setup
+     - 100.9
+     - 411.4
+     - 583.6
+   * - ``axi_clk`` to ``clk``, hold
+     - 202.3
+     - 120.2
+     - 70.7
+
+As in release 1.2, these slacks carry the 35 ps of setup and 8 ps of hold
+uncertainty of every path, the paths would allow ``axi_clk`` to lag by
+82.8 ps and lead by 70.7 ps (both set by hold at the fast corner), and the
+published window stays 38 ps late and 39 ps early, carried by the grade's
+constraints as uncertainty between the clocks. The insertion delays and
+both tables were made by ``make clock-insertion-900`` on the netlists and
+parasitics of the sign-off runs of ``binner_900`` and
+``binner_partition_900`` in the release run of commit ebe0e9a.
+
+On the workload each partition takes 15.18 mW (21.7 mA) and the top's own
+logic 6.21 mW (8.9 mA), 127.6 mW for the block; on average a VDD bump
+carries 2.8 mA and a VSS bump 3.3 mA. The drop figures are each level's
+sign-off on that power, with the SRAM figures for the drop scaled by
+900/850 (1.59 and 1.06 mW) as in release 1.2. The saving against release
+1.2 rests on the kit's SRAM views, which bill every edge of an SRAM clock
+pin at 1.345 pJ whatever the enables, so an idle edge costs as much as an
+access; the power and its saving are estimates. A chip whose SRAM models
+bill idle edges less would see a smaller saving.
+
+The scan chains keep release 1.2's lengths and polarity, as
+``checks/scan_chains.py`` traced them in release 1.3's final netlists and
+the shift simulation pushed data through all 36. The gates' test enable is
+``scan_en``, as every clock gate's: in shift each SRAM is clocked in every
+cycle, as in release 1.2.
+
 Views
 -----
 
