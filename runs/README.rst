@@ -7,8 +7,8 @@ the sign-off command where the stage says so. The records named in the last
 column give the paths, the cause and the fix. ``binner.png`` (the routed top)
 and ``binner_partition_place.png`` (the placed partition) are made by ``make
 runs-pictures`` from the release build of commit 4c75537. ``binner_900.png``, the
-routed top of the 900 MHz grade, is made by ``make runs-picture-grade`` from
-the development build of the grade, whose DEF equals the release run's.
+routed top of the 900 MHz grade in release 1.3, is made by ``make
+runs-picture-grade`` from the release build of commit ebe0e9a.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +383,53 @@ the development build of the grade, whose DEF equals the release run's.
      - 0
      - 13,426 and 160,744
      - ``release-1.2.rst``
+   * - P11
+     - binner_partition_900, trial of 197863f with every SRAM gate fed alone from the net above its leaf
+     - clock tree (flow); dropped: 2,369 hold cells against release 1.2's 2,119, mask pins -7 to +23 ps against their registers at SS (release 1.2: +33 to +64 ps)
+     - not recorded
+     - not recorded
+     - not recorded
+     -
+     -
+     - 13,426
+     - ``sram-gating-route.rst``
+   * - P12
+     - binner_partition_900, 197863f (SRAM clock gating; a mask macro's two gates behind one leaf-kind buffer)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (29), 15.18 mW, drop 0.369%
+     - +39.5 ps (flow); +75.6 ps by sign-off
+     - 0
+     - +10.5 ps fast (flow); +16.2 ps by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``sram-gating-route.rst``
+   * - T14
+     - binner_900, b43594e (against P12's views written with the router's timing aim)
+     - routed (flow); dropped: 13,938 cells, 1,582 hold cells (774 on the ``rast_data`` outputs), register skew 29 ps at SS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 160,744
+     - ``sram-gating-route.rst``
+   * - T15
+     - binner_900, b1e1fdb (against P12's views written without the aim; hold margin 16 ps on input ports only)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (30), 127.63 mW, drop 0.698%; flat timing +62.9 ps and +10.7 ps
+     - +47.0 ps (flow); +62.9 ps by sign-off
+     - 0
+     - +10.8 ps fast (flow); +10.7 ps by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``sram-gating-route.rst``
+   * - C9
+     - binner_partition_900 and binner_900, clean checkout of ebe0e9a (release 1.3)
+     - make signoff RELEASE=1.3 start to finish, 4,363 s: release 1.1's layouts with its manifest's sums, the grade from RTL, SIGNOFF PASS binner_partition_900 (30), SIGNOFF PASS binner_900 --release (31), 127.63 mW; checks-final-900 17 of 17; make handoff-900
+     - +75.6 ps, +62.9 ps; flat +62.9 ps
+     - 0
+     - +16.2 ps, +10.7 ps fast; flat +10.7 ps
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``release-1.3.rst``
