@@ -132,7 +132,7 @@ counterexamples:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
-CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-function-partition ci-place-partition \
+CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-place-partition \
 	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top ci-early-grade-partition ci-early-grade-top \
 	ci-sram-clock
 
@@ -161,8 +161,11 @@ ci-function-top:
 
 ci-bench-probes: bench-probes
 
-ci-function-partition:
-	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/binner_partition-function
+# The partition's own function run (lock, design and bench of release 1.0's
+# partition, whose RTL and bench are locked and unchanged) runs in make
+# signoff, outside CI, to keep CI near its 20 minutes.
+function-partition:
+	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/function/binner_partition
 
 ci-place-partition: place-partition
 
@@ -198,7 +201,9 @@ ci-early-grade-top: eco-synth-900
 # 1.3 since its SRAM clock gating, is built in its own folder; release 1.1's
 # routed top and partition are the start of its frozen face, so they are
 # built first. RELEASE=1.3 runs only what release 1.3 needs, with its
-# hand-off, and RELEASE=1.1 only releases 1.0 and 1.1; without RELEASE every
+# hand-off and the partition's function run that CI leaves out (without
+# RELEASE, signoff-partition runs it in full), and RELEASE=1.1 only
+# releases 1.0 and 1.1; without RELEASE every
 # release is built and signed off. Release 1.2 is built from its own commit.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
@@ -209,7 +214,7 @@ $(error RELEASE=$(RELEASE): this commit builds releases 1.0, 1.1 and 1.3; releas
 endif
 SIGNOFF_STEPS_850 := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
 SIGNOFF_STEPS_900 := final-partition-900 final-top-900 signoff-grade checks-final-900
-SIGNOFF_STEPS := $(if $(filter 1.3,$(RELEASE)),final-partition final-top final-eco $(SIGNOFF_STEPS_900) handoff-900,\
+SIGNOFF_STEPS := $(if $(filter 1.3,$(RELEASE)),final-partition final-top final-eco function-partition $(SIGNOFF_STEPS_900) handoff-900,\
 	$(SIGNOFF_STEPS_850) $(if $(filter 1.0 1.1,$(RELEASE)),,$(SIGNOFF_STEPS_900)))
 
 # Targets that end in -900 stay off the phony list, which would hide them
