@@ -305,5 +305,10 @@ Known weaknesses and what was not checked
   Mutant 27 (replay idle) survives as in release 1.2.
 - The power saving is an estimate that rests on the kit's SRAM views; the
   activity comes from a run without cell delays.
-- The CI time of the release commit's test command is measured in the
-  README, on an idle machine.
+- CI's time was measured on an idle machine on later commits (README,
+  section Continuous integration). Commit a32078b then moved the
+  partition's function run (lock, design and bench of release 1.0's locked
+  partition) out of CI into ``make signoff RELEASE=1.3`` as
+  ``function-partition``, so the release run of ebe0e9a did not run that
+  step; it ran in CI on b59e5cb and by hand on a32078b, with the bench
+  passing both times.
