@@ -102,6 +102,7 @@ include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
 include flow/grade/start.mk
+include flow/grade/hold_start.mk
 include flow/grade/grade.mk
 
 # small pictures for the README and the run records, from the routed top and the placed partition

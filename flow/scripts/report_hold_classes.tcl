@@ -3,15 +3,51 @@ set corners {SS FF}
 source $::env(FLOW_SCRIPTS)/read_kit.tcl
 set_thread_count 2
 
-read_db $::env(RESULTS)/final.odb
+# Options from the environment, each with the default of the first reading:
+# HOLD_DB, the database (RESULTS/final.odb); HOLD_PARASITICS, "views" for
+# the extracted SPEF of the partition's views or "placement" for the
+# estimates of the clock tree stage; HOLD_AIM, "on" for the layout tool's
+# sign-off aim of the stage's hook, as the repair has it, or "off" for the
+# plain timing that sign-off and the views read; HOLD_MARGIN, the repair's
+# hold margin in ps (the settings' hold_margin).
+set db_file [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$::env(RESULTS)/final.odb"}]
+set parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? $::env(HOLD_PARASITICS) : "views"}]
+set aim [expr {[info exists ::env(HOLD_AIM)] ? $::env(HOLD_AIM) : "on"}]
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
+read_db $db_file
 set ::clock_tree_built 1
 set sdc_file $::env(SDC_FUNC)
 source $::env(FLOW_SCRIPTS)/read_constraints.tcl
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $::env(VIEWS)/${design}_$corner.spef
+switch -- $parasitics {
+  views {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(VIEWS)/${design}_$corner.spef
+    }
+  }
+  placement {
+    source $KIT_PLATFORM_DIR/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+  }
+  default {
+    error "HOLD_PARASITICS is views or placement, not $parasitics"
+  }
 }
-source $::env(PNR_HOOKS)/partition_route.tcl
+switch -- $aim {
+  on { source $::env(PNR_HOOKS)/partition_route.tcl }
+  off { source $::env(PNR_HOOKS)/partition_views.tcl }
+  default { error "HOLD_AIM is on or off, not $aim" }
+}
+puts "hold classes of $db_file, parasitics $parasitics, sign-off aim $aim, margin $hold_margin ps"
+foreach corner $corners {
+  set worst_hold [find_timing_paths -path_delay min -corner $corner]
+  set worst_setup [find_timing_paths -path_delay max -corner $corner]
+  puts [format "worst slack at %s: setup %.1f ps, hold %.1f ps (%s)" $corner [get_property $worst_setup slack] \
+    [get_property $worst_hold slack] [get_full_name [get_property $worst_hold endpoint]]]
+}
 
 # hold buffers of the repair
 set block [ord::get_db_block]
@@ -22,7 +58,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $buffers]} {
-  error "no hold buffers in $::env(RESULTS)/final.odb"
+  error "no hold buffers in $db_file"
 }
 
 # endpoint classes
@@ -98,6 +134,8 @@ foreach inst $buffers {
   set chain_delay 0.0
   set chain_length 0
   set input_arrival ""
+  set least_cell_delay ""
+  set last_cell ""
   foreach point [get_property $fast_end points] {
     set pin [get_property $point pin]
     if {![string match hold* [get_full_name $pin]]} {
@@ -106,10 +144,28 @@ foreach inst $buffers {
     if {[get_property $pin direction] eq "input"} {
       set input_arrival [get_property $point arrival]
     } elseif {$input_arrival ne ""} {
-      set chain_delay [expr {$chain_delay + [get_property $point arrival] - $input_arrival}]
+      set cell_delay [expr {[get_property $point arrival] - $input_arrival}]
+      set chain_delay [expr {$chain_delay + $cell_delay}]
       incr chain_length
+      if {$least_cell_delay eq "" || $cell_delay < $least_cell_delay} {
+        set least_cell_delay $cell_delay
+      }
+      set last_cell [get_full_name [$pin instance]]
     }
   }
+  # loads behind the last hold cell on the path: more than one means that
+  # the chain is shared by several endpoints, whose needs differ
+  set shared_loads 0
+  if {$last_cell ne ""} {
+    set last_net [[$block findInst $last_cell] findITerm Y]
+    foreach iterm [[$last_net getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr shared_loads
+      }
+    }
+  }
+  set setup_end [find_timing_paths -path_delay max -corner SS -to $end_pin]
+  set setup_slack [expr {$setup_end eq "" ? "" : [get_property $setup_end slack]}]
 
   # Clock arrivals are the early one at the launching register and the late
   # one at the capturing pin, as the hold check takes them. A port's data
@@ -132,7 +188,9 @@ foreach inst $buffers {
     tree_skew [expr {$capture_early - $launch}] spread [expr {$capture - $capture_early}] \
     uncertainty $uncertainty required [expr {$required - $launch}] \
     slack $slack slow_slack [get_property $slow_end slack] chain_delay $chain_delay \
-    chain_length $chain_length without [expr {$slack - $chain_delay}]]
+    chain_length $chain_length without [expr {$slack - $chain_delay}] \
+    worst [expr {min($slack, [get_property $slow_end slack])}] least_cell_delay $least_cell_delay \
+    shared_loads $shared_loads setup_slack $setup_slack]
 }
 
 # per-class figures
@@ -228,6 +286,120 @@ foreach class $classes {
     [mean [dict get $values capture]] [mean [dict get $values tree_skew]] [mean [dict get $values spread]] \
     [mean [dict get $values crpr]] [mean [dict get $values required]] [mean $data]]
 }
+
+# overshoot
+# An endpoint that needed cells (slack without them under the margin) ends
+# with its worst slack of both corners above the margin by the excess. An
+# excess above the least delay of one cell on its path is more than the
+# cells' granularity explains. A shared chain feeds several endpoints, and
+# the one that needs least ends with the most excess.
+puts ""
+puts "overshoot at the endpoints that needed cells, ps: excess = worst slack of both corners less the margin"
+puts "one cell: excess above the least delay of one cell on the path; shared: the last cell drives more than one pin"
+puts ""
+set format "%-30s %6s %8s %8s %9s %7s %9s %9s %9s"
+puts [format $format class needed "excess" "excess" "one cell" shared "excess" "excess" "SS setup"]
+puts [format $format "" "" mean max "" "" shared unshared min]
+foreach class $classes {
+  set excess {}
+  set over_one 0
+  set shared {}
+  set unshared {}
+  set setup {}
+  dict for {end_name record} $endpoints {
+    if {[dict get $record class] ne $class} {
+      continue
+    }
+    if {[dict get $record setup_slack] ne ""} {
+      lappend setup [dict get $record setup_slack]
+    }
+    if {[dict get $record without] >= $hold_margin || ![dict get $record chain_length]} {
+      continue
+    }
+    set value [expr {[dict get $record worst] - $hold_margin}]
+    lappend excess $value
+    if {$value > [dict get $record least_cell_delay]} {
+      incr over_one
+    }
+    if {[dict get $record shared_loads] > 1} {
+      lappend shared $value
+    } else {
+      lappend unshared $value
+    }
+  }
+  puts [format "%-30s %6d %8.1f %8.1f %9d %7d %9.1f %9.1f %9.1f" $class [llength $excess] [mean $excess] \
+    [expr {[llength $excess] ? [tcl::mathfunc::max {*}$excess] : 0.0}] $over_one [llength $shared] \
+    [mean $shared] [mean $unshared] [minimum $setup]]
+}
+
+# SRAM input pins
+# Every data input of every SRAM, with the hold cells on its worst fast
+# path and its worst transition (the slow corner's). HOLD_SRAM_TSV names a
+# file for the list.
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[sta::is_clock $pin] || [get_property $pin is_clock]} {
+      continue
+    }
+    set fast_end [find_timing_paths -path_delay min -corner FF -to $pin]
+    if {$fast_end eq ""} {
+      continue
+    }
+    set cells 0
+    foreach point [get_property $fast_end points] {
+      set point_pin [get_property $point pin]
+      if {[string match hold* [get_full_name $point_pin]] && [get_property $point_pin direction] eq "output"} {
+        incr cells
+      }
+    }
+    set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    lappend sram_rows [list [get_full_name $pin] [[$inst getMaster] getName] \
+      [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}] $cells $slew \
+      [[$driver getMaster] getName] [get_property $fast_end slack]]
+  }
+}
+if {[info exists ::env(HOLD_SRAM_TSV)]} {
+  set stream [open $::env(HOLD_SRAM_TSV) w]
+  puts $stream "pin\tmacro\tbus\thold_cells\tmax_transition_ps\tdriver\tfast_hold_slack_ps"
+  foreach row $sram_rows {
+    puts $stream [join $row \t]
+  }
+  close $stream
+}
+puts ""
+puts "SRAM data inputs by macro and bus: hold cells on the worst fast path, worst transition (slow corner)"
+puts ""
+set format "%-22s %-10s %5s %6s %9s %9s %9s %-24s"
+puts [format $format macro bus pins cells "cells/pin" "max tran" "FF slack" "drivers"]
+set groups {}
+foreach row $sram_rows {
+  lassign $row name macro bus cells slew driver slack
+  dict lappend groups "$macro $bus" $row
+}
+foreach key [lsort [dict keys $groups]] {
+  set rows [dict get $groups $key]
+  set cells [tcl::mathop::+ {*}[lmap row $rows {lindex $row 3}]]
+  set slews [lmap row $rows {lindex $row 4}]
+  set slacks [lmap row $rows {lindex $row 6}]
+  set drivers {}
+  foreach row $rows {
+    dict incr drivers [regsub {_ASAP7_75t_[RL]$} [lindex $row 5] {}]
+  }
+  set driver_text [join [lmap {master count} $drivers {concat $master:$count}] " "]
+  puts [format $format {*}$key [llength $rows] $cells [format %.2f [expr {double($cells) / [llength $rows]}]] \
+    [format %.1f [tcl::mathfunc::max {*}$slews]] [format %.1f [minimum $slacks]] $driver_text]
+}
+set all_slews [lmap row $sram_rows {lindex $row 4}]
+puts [format "SRAM data inputs: %d pins, worst transition %.1f ps" [llength $sram_rows] [tcl::mathfunc::max {*}$all_slews]]
 
 # scan links by clock leaf
 # The common clock path of two flops on one leaf net runs down to that net,
