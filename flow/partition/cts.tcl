@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(PNR_HOOKS)/partition_cts.tcl
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -218,7 +219,7 @@ report_clock_skew -digits 1 > $reports/3_cts_skew_before_repair.rpt
 # timing repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $::env(PNR_HOOKS)/partition_cts.tcl
 detailed_placement
 check_placement -verbose
 

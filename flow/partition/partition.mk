@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 PARTITION_ENV := PARTITION_SETTINGS=flow/partition/settings.tcl PARTITION_FLOW=flow/partition \
 	FLOW_SCRIPTS=flow/scripts PNR_HOOKS=tools/hooks KIT_TCL=$(KIT_DIR)/kit.tcl \
 	THREADS=$(PARTITION_THREADS) NETLIST=$(PARTITION_NETLIST) SDC_FUNC=$(PARTITION_SDC) \
-	RESULTS=$(PARTITION_DIR) REPORTS=$(PARTITION_DIR)/reports VIEWS=$(PARTITION_VIEWS)
+	RESULTS=$(PARTITION_DIR) REPORTS=$(PARTITION_DIR)/reports VIEWS=$(PARTITION_VIEWS) PARTITION_GRADE=$(GRADE)
 
 PARTITION_COMMON := flow/partition/settings.tcl flow/scripts/read_kit.tcl tools/tools.mk $(KIT_STAMP)
 PARTITION_CONSTRAINTS := $(sort $(wildcard constraints/binner_partition.*.sdc constraints/derates.sdc \
@@ -60,7 +60,8 @@ $(PARTITION_DIR)/2_place.odb: $(call stamp,partition-place,$(PARTITION_PLACE_INP
 # clock tree, timing and hold repair
 PARTITION_CTS_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/cts.tcl \
 	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
-	flow/scripts/report_corners.tcl flow/scripts/scan_reorder.tcl tools/hooks/partition_cts.tcl
+	flow/scripts/report_corners.tcl flow/scripts/scan_reorder.tcl flow/scripts/hold_repair.tcl \
+	tools/hooks/partition_cts.tcl tools/hooks/partition_hold_plain.tcl
 
 $(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$(PNR_RUN)) \
 		$(PARTITION_DIR)/2_place.odb
@@ -72,7 +73,8 @@ $(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$
 # before any extraction, as final.odb, final.def and final.v.
 PARTITION_ROUTE_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/route.tcl \
 	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
-	flow/scripts/report_corners.tcl tools/hooks/partition_route.tcl
+	flow/scripts/report_corners.tcl flow/scripts/hold_repair.tcl tools/hooks/partition_route.tcl \
+	tools/hooks/partition_hold_plain.tcl
 
 $(PARTITION_DIR)/final.odb: $(call stamp,partition-route,$(PARTITION_ROUTE_INPUTS),$(PNR_RUN)) \
 		$(PARTITION_DIR)/3_cts.odb

@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $::env(PNR_HOOKS)/partition_route.tcl
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 set reports $::env(REPORTS)
 
 # global route
@@ -26,7 +27,7 @@ puts $summary [corner_summary $corners]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $::env(PNR_HOOKS)/partition_route.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_groute_congestion_repaired.rpt
 check_placement -verbose
@@ -47,9 +48,25 @@ detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1
 # repair on extracted parasitics
 # Global-route estimates read hold at the fast corner about 4 ps better than
 # extraction does, so the margins are restored on the routed design.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
-  -route_args [list -output_drc $reports/4_route_drc.rpt]
+# Where hold is repaired on the plain timing (hold_repair.tcl), setup is
+# repaired first under the stage's aim, then hold without it; setup on the
+# plain timing then stands well above its margin, so that call repairs hold
+# alone. The delay cells stay barred here, since the routed repair could not
+# split their chains.
+if {$hold_plain} {
+  repair_routed_timing -setup_margin $setup_margin -skip_hold \
+    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
+    -route_args [list -output_drc $reports/4_route_drc.rpt]
+  source $::env(PNR_HOOKS)/partition_hold_plain.tcl
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args $hold_repair_args \
+    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
+    -route_args [list -output_drc $reports/4_route_drc.rpt]
+  source $::env(PNR_HOOKS)/partition_route.tcl
+} else {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
+    -route_args [list -output_drc $reports/4_route_drc.rpt]
+}
 
 # fill
 # Every row is filled, with decap cells where they fit.

@@ -81,6 +81,24 @@ set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 40
 
+# hold repair of the 900 MHz grade from release 1.4 (flow/scripts/hold_repair.tcl)
+# The kit's delay cells are freed for hold repair alone: HB4xp67 gives about
+# 40 ps at the fast corner into 1.44 fF for the area of a BUFx4, which gives
+# 18 ps. A delay cell drives one SRAM pin or at most 10 fF. Hold is repaired
+# on the plain timing that sign-off reads, and only at the endpoints that
+# miss the margin. In release 1.3 both causes of the repair's overshoot were
+# at work (runs/hold-start.rst): under the layout tool's sign-off aim, early
+# edges are hastened for switching neighbours, which sign-off does not
+# count, and by default the repair also keeps slack in hand at endpoints
+# that already meet the margin, which padded the shared SRAM input chains.
+if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
+  set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set hold_plain 1
+  set hold_cell_max_load 10.0
+  set hold_split_buffer BUFx4_ASAP7_75t_R
+  set hold_repair_args {-hold_missed_only}
+}
+
 # routing
 # fill for the rows of both threshold voltages
 set fill_cells {}

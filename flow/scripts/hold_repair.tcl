@@ -1,0 +1,98 @@
+# Hold repair of the partition
+#
+# Settings: hold_margin, hold_buffer_percent, and for the 900 MHz grade from
+# release 1.4 on:
+#   hold_cells         the kit's delay cells, barred by the don't-use list and
+#                      freed for hold repair alone
+#   hold_plain         1 to repair hold on the plain timing that sign-off
+#                      reads, without the layout tool's sign-off aim, whose
+#                      allowance for switching neighbours made the repair
+#                      overshoot (hook partition_hold_plain.tcl; the stage's
+#                      own hook is sourced again afterwards)
+#   hold_cell_max_load a delay cell drives one SRAM pin or at most this load
+#                      (fF); one that drives more becomes hold_split_buffer,
+#                      so that a chain shared by several SRAM pins ends in a
+#                      plain buffer where it splits
+#   hold_split_buffer  that buffer
+#   hold_split         0 leaves delay cells on shared nets (for a trial)
+#   hold_repair_args   further options of each hold repair
+# Where these are not set, the repair is that of releases 1.0 to 1.3.
+
+foreach {name value} {hold_cells {} hold_plain 0 hold_cell_max_load 10.0 hold_split_buffer BUFx4_ASAP7_75t_R
+    hold_split 1 hold_repair_args {}} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
+
+# total capacitance of a net under the parasitics at hand, in fF, at the
+# slow corner where one is defined
+proc hold_net_load {net_name} {
+  with_output_to_variable text { report_net -digits 3 $net_name }
+  if {![regexp {Total capacitance:\s+([-0-9.eE+]+)} $text -> load]} {
+    error "hold repair: no total capacitance for $net_name"
+  }
+  return $load
+}
+
+# Delay cells that drive more than one SRAM pin or more than the load limit
+# become plain buffers. Returns their number.
+proc hold_split_shared {} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $::hold_split_buffer]
+  if {$buffer eq "NULL"} {
+    error "hold repair: no cell $::hold_split_buffer"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::hold_cells} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sram_pins 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        incr sram_pins
+      }
+    }
+    if {$sram_pins > 1 || [hold_net_load [$net getName]] > $::hold_cell_max_load} {
+      $inst swapMaster $buffer
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+# one hold repair of the stage, at the given margin; extra options go to
+# repair_timing (the route stage's calls give none)
+proc repair_hold {margin stage_hook} {
+  if {$::hold_plain} {
+    source $::env(PNR_HOOKS)/partition_hold_plain.tcl
+  }
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_args
+  if {[llength $::hold_cells] && $::hold_split} {
+    # A split buffer gives less delay than the delay cell that it replaces,
+    # so the repair runs again, up to twice, until no delay cell drives a
+    # shared net; the last round's cells are split without another repair.
+    for {set round 1} {$round <= 3} {incr round} {
+      set swapped [hold_split_shared]
+      puts "hold repair: round $round, $swapped delay cells on shared or heavy nets became $::hold_split_buffer"
+      if {!$swapped || $round == 3} {
+        break
+      }
+      repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_args
+    }
+  }
+  if {[llength $::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+  if {$::hold_plain} {
+    source $stage_hook
+  }
+}
