@@ -33,7 +33,7 @@ $(CHECKS_DIR)/top/place.v: $(BUILD)/top/place.def checks/write_netlist.tcl
 
 .PHONY: clock-insertion checks check-scan-partition check-scan-top check-scan-bad check-reset-rtl check-reset-bad \
 	check-vt-mix check-vt-bad check-ir check-ir-bad check-flat-timing check-flat-timing-dry \
-	check-flat-timing-bad check-clock-skew check-clock-skew-dry check-clock-skew-bad
+	check-flat-timing-bad check-clock-skew check-clock-skew-dry check-clock-skew-bad check-hold-cells check-hold-cells-bad
 
 # scan shift
 # RVT models are read from the installed platform, LVT models from the kit set-up.
@@ -108,6 +108,19 @@ check-vt-bad:
 		> $(CHECKS_BAD)/vt.log 2>&1; then echo "check-vt-bad: the Vt check passed a bad netlist"; exit 1; fi
 	@grep '^FAIL vt_mix bad' $(CHECKS_BAD)/vt.log
 	@grep -q 'SLVT instances' $(CHECKS_BAD)/vt.log && grep -q 'RVT under' $(CHECKS_BAD)/vt.log
+
+# hold cells of the 900 MHz grade (release 1.4): a partition and the block
+check-hold-cells: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	@python3 checks/hold_cells.py --partition $(CHECK_PARTITION_NETLIST) --top $(CHECK_TOP_NETLIST)
+
+# The check must fail on the partition's netlist with 1,600 hold cells added.
+check-hold-cells-bad: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS_BAD)
+	@python3 checks/bad/extra_hold_cells.py $(CHECK_PARTITION_NETLIST) $(CHECKS_BAD)/extra_hold_cells.v
+	@if python3 checks/hold_cells.py --partition $(CHECKS_BAD)/extra_hold_cells.v \
+		--top $(CHECK_TOP_NETLIST) > $(CHECKS_BAD)/hold_cells.log 2>&1; then \
+		echo "check-hold-cells-bad: the hold cell check passed 1,600 added cells"; exit 1; fi
+	@grep '^FAIL hold_cells partition' $(CHECKS_BAD)/hold_cells.log
 
 # static IR drop of both levels
 IR_LEVELS = partition=$(PARTITION_RUN)/report.json=signoff/binner_partition$(G).limits.toml \
@@ -278,7 +291,7 @@ check-sram-clock-bad: $(GRADE_SRC)/applied.txt
 CHECK_STEPS := check-scan-partition check-scan-top check-scan-bad check-reset-rtl check-reset-bad \
 	check-vt-mix check-vt-bad check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
 	check-clock-skew check-clock-skew-bad check-partition check-top \
-	$(if $(GRADE),check-sram-clock check-sram-clock-bad)
+	$(if $(GRADE),check-sram-clock check-sram-clock-bad check-hold-cells check-hold-cells-bad)
 
 checks:
 	@passed=0; failed=0; missed=""; \
