@@ -14,14 +14,19 @@ set outside [at_mean_arrival clk]
 # The top's spine source register is about 450 um away. Its clock-to-output
 # and the buffered spine take up to 700 ps, which leaves about 440 ps for the
 # port buffer, the wire to the input register and its setup.
+# The earliest arrival is 0 unless the grade's constraints set
+# spine_min_delay (ps) before reading this file.
+if {![info exists spine_min_delay]} {
+    set spine_min_delay 0
+}
 set spine_inputs [get_ports {bcast_valid bcast_data[*]}]
 set_input_delay {*}$outside -max 700 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $spine_min_delay $spine_inputs
 
 # partition_id is tied at the top, so it has no real path. It is timed as a
 # spine input all the same, which needs no exception.
 set_input_delay {*}$outside -max 700 [get_ports {partition_id[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {partition_id[*]}]
+set_input_delay {*}$outside -min $spine_min_delay [get_ports {partition_id[*]}]
 
 # credit return
 # The top's credit counter is up to 450 um away and decides the next issue
@@ -38,8 +43,13 @@ set_output_delay {*}$outside -min 0 [get_ports idle]
 # The top's reset pipeline has a flop for each partition. Its clock-to-output
 # and up to 450 um of buffered wire take 550 ps, leaving the rest of the
 # cycle for the reset tree inside the partition.
+# The earliest arrival is 0 unless the grade's constraints set
+# reset_min_delay (ps) before reading this file.
+if {![info exists reset_min_delay]} {
+    set reset_min_delay 0
+}
 set_input_delay {*}$outside -max 550 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $reset_min_delay [get_ports rst_n]
 
 # raster link
 # The top's 470 ps at its raster pins plus 30 ps for its port buffer and the

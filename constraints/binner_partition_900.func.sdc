@@ -13,4 +13,25 @@ set clk_period 1111
 # top keeps the hold cells on the ready.
 set ready_delay {650 0}
 
+# earliest arrival of the spine and the reset (release 1.4)
+# The spine (bcast_*) and the reset come from the top's own registers. In
+# flat timing of release 1.3 across both levels, the earliest of them reached
+# a partition pin 10.5 ps (spine) and 21.0 ps (reset) after the mean clock
+# arrival at that partition's registers at the slow corner, and 14.3 and
+# 21.5 ps at the fast corner. The minimum input delay is the lesser of the
+# two corners less 5 ps, the few picoseconds by which flat timing reads
+# hold worse than the partition's views, rounded down to 5 ps. partition_id
+# is tied at the top and keeps the spine's. The top repairs its paths into
+# these pins with the margin of its own input ports, and flat timing checks
+# them. The specification derives these values (900 MHz grade, partition
+# input budgets). A session that has set them before reading this file
+# keeps its own values, as the release 1.4 start record does to time
+# release 1.3's budgets of 0 ps.
+if {![info exists spine_min_delay]} {
+    set spine_min_delay 5
+}
+if {![info exists reset_min_delay]} {
+    set reset_min_delay 15
+}
+
 source [file join [file dirname [info script]] binner_partition.func.sdc]

@@ -39,16 +39,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four chains are stitched by location after global placement"
 
-# port budgets of the partition, derived from the top's in the constraints
+# port budgets of the partition, derived from the top's in the constraints;
+# since release 1.4 the spine and the reset arrive no earlier than 5 and
+# 15 ps after the mean clock arrival (the grade's constraints)
 [[timing.port]]
 name = "bcast_*"
-input_ns = [0.0, 0.7]
+input_ns = [0.005, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "partition_id*"
-input_ns = [0.0, 0.7]
+input_ns = [0.005, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -66,7 +68,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.55]
+input_ns = [0.015, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -111,3 +113,9 @@ load_ff = 4.0
 [[goal]]
 figure = "power_mw"
 max = 20
+
+# release 1.4: the hold repair planned instead of padded (release 1.3:
+# 3,265.6 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 3180

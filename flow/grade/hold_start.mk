@@ -6,7 +6,7 @@ HOLD_START_BUILD ?= $(BUILD)
 HOLD_START_DIR := $(BUILD)/grade_900/hold_start
 HOLD_START_PARTITION := $(HOLD_START_BUILD)/grade_900/partition
 HOLD_START_KIT := $(HOLD_START_BUILD)/kit/kit.tcl
-HOLD_START_SDC := constraints/binner_partition_900.func.sdc
+HOLD_START_SDC := flow/grade/hold_start.sdc
 
 # $(call hold_start_env,results,settings)
 hold_start_env = PARTITION_SETTINGS=$(2) PARTITION_FLOW=flow/partition FLOW_SCRIPTS=flow/scripts \
@@ -21,7 +21,8 @@ hold_start_classes = $(call hold_start_env,$(HOLD_START_PARTITION),flow/partitio
 
 # the clock tree stage again on release 1.3's placement: as built, and with
 # the delay cells freed for its hold repair
-$(HOLD_START_DIR)/%/3_cts.odb: flow/partition/cts.tcl flow/scripts/hold_repair.tcl flow/grade/hold_start_cells.tcl
+$(HOLD_START_DIR)/%/3_cts.odb: flow/partition/cts.tcl flow/scripts/hold_repair.tcl flow/grade/hold_start_cells.tcl \
+		flow/grade/hold_start.sdc $(wildcard constraints/*.sdc)
 	@rm -rf $(@D) && mkdir -p $(@D)/reports
 	@cp $(HOLD_START_PARTITION)/2_place.odb $(@D)/
 	@$(call hold_start_env,$(@D),$(if $(filter delay_cells,$*),flow/grade/hold_start_cells.tcl,flow/partition/settings.tcl)) \
