@@ -121,3 +121,9 @@ reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and n
 [[goal]]
 figure = "power_mw"
 max = 170
+
+# release 1.4: the top takes the hold of the partitions' raised input
+# budgets within this area (release 1.3: 1,781.9 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 1850

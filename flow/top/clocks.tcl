@@ -149,5 +149,15 @@ proc tighten_input_hold {} {
         set_input_delay {*}$reference -min [expr {-$extra}] $ports
     }
     puts "input ports: hold repaired to $::input_hold_margin ps, other paths to $::hold_margin ps"
+    # Partition pins whose minimum input delay was raised from the top's
+    # earliest arrival take the same margin: flat timing reads their hold
+    # some 5 ps worse than the partition's views, as it does at the ports.
+    # A minimum delay on those pins raises each path's hold requirement by
+    # the extra margin and keeps its clocks, uncertainty and library hold.
+    if {[llength $::partition_raised_pins]} {
+        set pins [get_pins $::partition_raised_pins]
+        set_min_delay $extra -to $pins
+        puts "partition pins: hold repaired to $::input_hold_margin ps at [llength $pins] pins with raised budgets"
+    }
 }
 

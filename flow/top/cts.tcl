@@ -146,7 +146,7 @@ puts "cts: $port_buffers buffers at ports"
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_args
 set_dont_use $hold_cells
 repair_timing -setup -skip_pin_swap
 detailed_placement
