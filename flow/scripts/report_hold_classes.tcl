@@ -398,6 +398,34 @@ foreach key [lsort [dict keys $groups]] {
   puts [format $format {*}$key [llength $rows] $cells [format %.2f [expr {double($cells) / [llength $rows]}]] \
     [format %.1f [tcl::mathfunc::max {*}$slews]] [format %.1f [minimum $slacks]] $driver_text]
 }
+# delay cells that drive more than one SRAM pin or more than 10 fF, which
+# the grade's repair from release 1.4 splits with a plain buffer
+set delay_cells 0
+set shared_cells 0
+set heavy_cells 0
+foreach inst $buffers {
+  if {![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr delay_cells
+  set net [[$inst findITerm Y] getNet]
+  set sram_pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      incr sram_pins
+    }
+  }
+  with_output_to_variable net_text { report_net -digits 3 [$net getName] }
+  if {![regexp {Total capacitance:\s+([-0-9.eE+]+)} $net_text -> load]} {
+    error "no total capacitance for [$net getName]"
+  }
+  if {$sram_pins > 1} {
+    incr shared_cells
+  } elseif {$load > 10.0} {
+    incr heavy_cells
+  }
+}
+puts "delay cells: $delay_cells, of which $shared_cells drive more than one SRAM pin and $heavy_cells more than 10 fF"
 set all_slews [lmap row $sram_rows {lindex $row 4}]
 puts [format "SRAM data inputs: %d pins, worst transition %.1f ps" [llength $sram_rows] [tcl::mathfunc::max {*}$all_slews]]
 
