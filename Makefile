@@ -199,23 +199,24 @@ ci-early-grade-top: eco-synth-900
 # The counter clear of release 1.1 is made on the routed top and signed off
 # at its release bars. The two tops' sign-off runs need only the partition's
 # and go side by side, each on half the cores. The 900 MHz grade, release
-# 1.3 since its SRAM clock gating, is built in its own folder; release 1.1's
+# 1.4 since its planned hold repair, is built in its own folder; release 1.1's
 # routed top and partition are the start of its frozen face, so they are
-# built first. RELEASE=1.3 runs only what release 1.3 needs, with its
+# built first. RELEASE=1.4 runs only what release 1.4 needs, with its
 # hand-off and the partition's function run that CI leaves out (without
 # RELEASE, signoff-partition runs it in full), and RELEASE=1.1 only
 # releases 1.0 and 1.1; without RELEASE every
-# release is built and signed off. Release 1.2 is built from its own commit.
+# release is built and signed off. Releases 1.2 and 1.3 are built from their
+# own commits, since the grade's hold repair changed in release 1.4.
 # Each step runs even when one before it failed, so that one run shows all
 # the failures.
 SIGNOFF_CORES := 8
 RELEASE ?=
-ifneq ($(filter-out 1.0 1.1 1.3,$(RELEASE)),)
-$(error RELEASE=$(RELEASE): this commit builds releases 1.0, 1.1 and 1.3; release 1.2 is built from commit c307360)
+ifneq ($(filter-out 1.0 1.1 1.4,$(RELEASE)),)
+$(error RELEASE=$(RELEASE): this commit builds releases 1.0, 1.1 and 1.4; release 1.2 is built from commit c307360 and release 1.3 from commit ebe0e9a)
 endif
 SIGNOFF_STEPS_850 := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
 SIGNOFF_STEPS_900 := final-partition-900 final-top-900 signoff-grade checks-final-900
-SIGNOFF_STEPS := $(if $(filter 1.3,$(RELEASE)),final-partition final-top final-eco function-partition $(SIGNOFF_STEPS_900) handoff-900,\
+SIGNOFF_STEPS := $(if $(filter 1.4,$(RELEASE)),final-partition final-top final-eco function-partition $(SIGNOFF_STEPS_900) handoff-900,\
 	$(SIGNOFF_STEPS_850) $(if $(filter 1.0 1.1,$(RELEASE)),,$(SIGNOFF_STEPS_900)))
 
 # Targets that end in -900 stay off the phony list, which would hide them
