@@ -7,3 +7,11 @@ set ready_delay {650 0}
 set spine_min_delay 5
 set reset_min_delay 15
 source [file join [file dirname [info script]] binner_partition.shift.sdc]
+
+# SRAM input transition (release 1.4)
+# The SRAM views state a default_max_transition of 227 ps, which the timer
+# holds no input pin to, so neither repair nor sign-off saw the mask
+# macros' write mask inputs, each net on all four macros behind an OR2x2,
+# reach 240 ps at SS. A limit on the design holds every pin, the SRAM
+# inputs among them, to the views' 227 ps; the cells' own limit is 320 ps.
+set_max_transition 227 [current_design]
