@@ -52,3 +52,32 @@ hold-start: $(HOLD_START_DIR)/as_built/3_cts.odb $(HOLD_START_DIR)/delay_cells/3
 	@$(call hold_start_classes,$(HOLD_START_DIR)/delay_cells/3_cts.odb,placement,on,cts_delay_cells_aim)
 	@$(call hold_start_classes,$(HOLD_START_DIR)/delay_cells/3_cts.odb,placement,off,cts_delay_cells_plain)
 	@for f in $(HOLD_START_DIR)/*.log; do echo "== $$f"; sed -n '/^class  *buffers/,/^total/p' $$f; done
+
+# trials from release 1.3's placement through the clock tree, route and
+# view stages, one change after another (runs/hold-start.rst): the delay
+# cells on the plain timing, then release 1.4's budgets, then the repair
+# kept to endpoints that miss the margin
+HOLD_TRIALS := plain_cells budgets missed_only
+hold_trial_sdc = $(if $(filter plain_cells,$(1)),flow/grade/hold_start.sdc,constraints/binner_partition_900.func.sdc)
+
+$(HOLD_START_DIR)/trial_%/final.odb: flow/grade/hold_trial_%.tcl flow/grade/hold_trial_plain_cells.tcl \
+		flow/grade/hold_trial_budgets.tcl flow/partition/cts.tcl flow/partition/route.tcl flow/partition/views.tcl \
+		flow/scripts/hold_repair.tcl flow/grade/hold_start.sdc $(wildcard constraints/*.sdc)
+	@rm -rf $(@D) && mkdir -p $(@D)/reports $(@D)/views
+	@cp $(HOLD_START_PARTITION)/2_place.odb $(@D)/
+	@for stage in cts route; do \
+		$(call hold_start_env,$(@D),flow/grade/hold_trial_$*.tcl) VIEWS=$(@D)/views SDC_FUNC=$(call hold_trial_sdc,$*) \
+			$(PNR_RUN) flow/partition/$$stage.tcl > $(@D)/$$stage.log 2>&1 || { tail -n 5 $(@D)/$$stage.log; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+		$(call hold_start_env,$(@D),flow/grade/hold_trial_$*.tcl) VIEWS=$(@D)/views SDC_FUNC=$(call hold_trial_sdc,$*) \
+			CORNER=$$corner VIEWS_AIM=off $(PNR_RUN) flow/partition/views.tcl > $(@D)/views_$$corner.log 2>&1 || \
+			{ tail -n 5 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@$(call hold_start_env,$(@D),flow/grade/hold_trial_$*.tcl) VIEWS=$(@D)/views SDC_FUNC=$(call hold_trial_sdc,$*) \
+		HOLD_DB=$@ HOLD_AIM=off HOLD_SRAM_TSV=$(@D)/classes.sram.tsv $(PNR_RUN) flow/scripts/report_hold_classes.tcl \
+		> $(@D)/classes.log 2>&1 || { tail -n 5 $(@D)/classes.log; exit 1; }
+	@echo "trial $*: $$(grep -o '[0-9]* of them hold buffers' $(@D)/reports/4_route_summary.txt | tail -n 1), $$(tail -n 1 $(@D)/reports/4_route_summary.txt)"
+
+.PHONY: hold-trials
+hold-trials: $(foreach trial,$(HOLD_TRIALS),$(HOLD_START_DIR)/trial_$(trial)/final.odb)

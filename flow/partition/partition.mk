@@ -61,7 +61,7 @@ $(PARTITION_DIR)/2_place.odb: $(call stamp,partition-place,$(PARTITION_PLACE_INP
 PARTITION_CTS_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/cts.tcl \
 	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
 	flow/scripts/report_corners.tcl flow/scripts/scan_reorder.tcl flow/scripts/hold_repair.tcl \
-	tools/hooks/partition_cts.tcl tools/hooks/partition_hold_plain.tcl
+	tools/hooks/partition_cts.tcl tools/hooks/partition_hold_plain.tcl tools/hooks/hold_only_missed.tcl
 
 $(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$(PNR_RUN)) \
 		$(PARTITION_DIR)/2_place.odb
@@ -74,7 +74,7 @@ $(PARTITION_DIR)/3_cts.odb: $(call stamp,partition-cts,$(PARTITION_CTS_INPUTS),$
 PARTITION_ROUTE_INPUTS := $(PARTITION_COMMON) $(PARTITION_CONSTRAINTS) flow/partition/route.tcl \
 	flow/scripts/read_constraints.tcl flow/scripts/check_supplies.tcl flow/scripts/report_paths.tcl \
 	flow/scripts/report_corners.tcl flow/scripts/hold_repair.tcl tools/hooks/partition_route.tcl \
-	tools/hooks/partition_hold_plain.tcl
+	tools/hooks/partition_hold_plain.tcl tools/hooks/hold_only_missed.tcl tools/hooks/partition_routed_repair.tcl
 
 $(PARTITION_DIR)/final.odb: $(call stamp,partition-route,$(PARTITION_ROUTE_INPUTS),$(PNR_RUN)) \
 		$(PARTITION_DIR)/3_cts.odb

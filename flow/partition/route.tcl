@@ -48,25 +48,9 @@ detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1
 # repair on extracted parasitics
 # Global-route estimates read hold at the fast corner about 4 ps better than
 # extraction does, so the margins are restored on the routed design.
-# Where hold is repaired on the plain timing (hold_repair.tcl), setup is
-# repaired first under the stage's aim, then hold without it; setup on the
-# plain timing then stands well above its margin, so that call repairs hold
-# alone. The delay cells stay barred here, since the routed repair could not
-# split their chains.
-if {$hold_plain} {
-  repair_routed_timing -setup_margin $setup_margin -skip_hold \
-    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
-    -route_args [list -output_drc $reports/4_route_drc.rpt]
-  source $::env(PNR_HOOKS)/partition_hold_plain.tcl
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args $hold_repair_args \
-    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
-    -route_args [list -output_drc $reports/4_route_drc.rpt]
-  source $::env(PNR_HOOKS)/partition_route.tcl
-} else {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $KIT_PLATFORM_DIR/rcx_patterns.rules] \
-    -route_args [list -output_drc $reports/4_route_drc.rpt]
-}
+# The delay cells stay barred here, since the routed repair could not split
+# their chains.
+source $::env(PNR_HOOKS)/partition_routed_repair.tcl
 
 # fill
 # Every row is filled, with decap cells where they fit.

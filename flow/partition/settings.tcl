@@ -96,7 +96,7 @@ if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
   set hold_plain 1
   set hold_cell_max_load 10.0
   set hold_split_buffer BUFx4_ASAP7_75t_R
-  set hold_repair_args {-hold_missed_only}
+  set hold_only_missed 1
 }
 
 # routing

@@ -15,14 +15,21 @@
 #                      plain buffer where it splits
 #   hold_split_buffer  that buffer
 #   hold_split         0 leaves delay cells on shared nets (for a trial)
-#   hold_repair_args   further options of each hold repair
+#   hold_only_missed   1 to repair hold only at the endpoints that miss the
+#                      margin: by default the repair also keeps slack in hand
+#                      at endpoints that meet it (hook hold_only_missed.tcl,
+#                      which sets hold_repair_args, the repair's further
+#                      options)
 # Where these are not set, the repair is that of releases 1.0 to 1.3.
 
 foreach {name value} {hold_cells {} hold_plain 0 hold_cell_max_load 10.0 hold_split_buffer BUFx4_ASAP7_75t_R
-    hold_split 1 hold_repair_args {}} {
+    hold_split 1 hold_only_missed 0 hold_repair_args {}} {
   if {![info exists ::$name]} {
     set ::$name $value
   }
+}
+if {$::hold_only_missed} {
+  source $::env(PNR_HOOKS)/hold_only_missed.tcl
 }
 
 # total capacitance of a net under the parasitics at hand, in fF, at the

@@ -74,6 +74,10 @@ report_stage_summary global_route $reports/groute_before_repair.txt
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
+set hold_repair_args {}
+if {$hold_only_missed} {
+    source [file join $::env(HOOKS_DIR) hold_only_missed.tcl]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_args
 set_dont_use $hold_cells
 repair_timing -setup -skip_pin_swap

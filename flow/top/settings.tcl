@@ -70,15 +70,15 @@ set hold_margin 6
 # their own that covers it, and every other path keeps the margin above.
 set input_hold_margin $hold_margin
 set partition_raised_pins {}
-set hold_repair_args {}
+set hold_only_missed 0
 if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
     set input_hold_margin 16
     # From release 1.4 hold is repaired only at the endpoints that miss the
     # margin. By default the repair also keeps slack in hand at endpoints
     # that already meet it: with release 1.4's partition views, the global
     # route stage's repair found 2 endpoints under the margin and added 426
-    # cells.
-    set hold_repair_args {-hold_missed_only}
+    # cells (hook hold_only_missed.tcl).
+    set hold_only_missed 1
     # From release 1.4 the partition's spine and reset inputs have a minimum
     # input delay above 0 (the grade's partition constraints), and the top
     # repairs the paths into them with the input ports' margin.

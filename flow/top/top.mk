@@ -86,7 +86,7 @@ $(TOP_DIR)/place.odb: $(call stamp,top-place,$(TOP_PLACE_INPUTS),$(PNR_RUN)) $(T
 
 # clock trees, balanced against the partitions' insertion delay, and repair
 TOP_STAGE_INPUTS := $(TOP_COMMON) $(TOP_CONSTRAINTS) flow/top/clocks.tcl flow/scripts/read_constraints.tcl \
-	flow/scripts/check_supplies.tcl $(wildcard tools/hooks/top_parasitics.tcl)
+	flow/scripts/check_supplies.tcl $(wildcard tools/hooks/top_parasitics.tcl) tools/hooks/hold_only_missed.tcl
 
 $(TOP_DIR)/cts.odb: $(call stamp,top-cts,$(TOP_STAGE_INPUTS) flow/top/cts.tcl,$(PNR_RUN)) $(TOP_DIR)/place.odb
 	@$(call top_stage,flow/top/cts.tcl,cts)
