@@ -14,4 +14,11 @@ source [file join [file dirname [info script]] binner_partition.shift.sdc]
 # macros' write mask inputs, each net on all four macros behind an OR2x2,
 # reach 240 ps at SS. A limit on the design holds every pin, the SRAM
 # inputs among them, to the views' 227 ps; the cells' own limit is 320 ps.
-set_max_transition 227 [current_design]
+# A session that has set max_transition_limit to 0 first leaves it out, as
+# the release 1.4 start record does to time release 1.3's constraints.
+if {![info exists max_transition_limit]} {
+    set max_transition_limit 227
+}
+if {$max_transition_limit > 0} {
+    set_max_transition $max_transition_limit [current_design]
+}
