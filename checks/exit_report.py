@@ -383,7 +383,7 @@ def body(marks, build_name, commit, local, library, mix, levels, macro_mw, kit_f
 
 HEADER = ".. Written by checks/exit_report.py from a build folder and its sign-off reports. Do not edit."
 GRADE_BEGIN = ".. The 900 MHz grade's section, from the grade's own build folder, follows."
-GRADE_TITLE = "Release 1.3: 900 MHz grade with SRAM clock gating"
+GRADE_TITLE = "Release 1.4: 900 MHz grade with SRAM clock gating and planned hold repair"
 
 
 def write(out, lines):
@@ -409,11 +409,13 @@ def write_grade(out, *args):
     if GRADE_BEGIN in text:
         text = text[:text.index(GRADE_BEGIN)]
     section = [GRADE_BEGIN, "", GRADE_TITLE, "-" * len(GRADE_TITLE), ""]
-    section += paragraph("Release 1.3 is the function of release 1.1 at 900 MHz, built in a folder of its own and "
+    section += paragraph("Release 1.4 is the function of release 1.1 at 900 MHz, built in a folder of its own and "
                          "signed off as binner_partition_900 and binner_900, with a clock gate in front of every "
-                         "SRAM clock pin. It replaces release 1.2, whose tables are in this report at commit "
-                         "c307360. The power and the drops rest on the kit's SRAM views, which bill an idle clock "
-                         "edge like an access, so the saving that the gates give is an estimate. Its tables follow.")
+                         "SRAM clock pin (since release 1.3) and a hold repair with the kit's delay cells on the "
+                         "plain timing, kept to the endpoints that miss its margin. It replaces release 1.3, whose "
+                         "tables are in this report at commit ebe0e9a, as release 1.2's are at commit c307360. The "
+                         "power and the drops rest on the kit's SRAM views, which bill an idle clock edge like an "
+                         "access, so the saving that the gates give is an estimate. Its tables follow.")
     while text and not text[-1].strip():
         text.pop()
     write(out, text + [""] + section + body("~", *args))

@@ -439,7 +439,10 @@ inside figure of each path above is 65 ps shorter (130 ps against
   because the top times the ready through the partition's timing model,
   whose arcs carried the router's timing aim until release 1.2 (34 ps on
   the ready's setup at SS). Since release 1.3 the views are written
-  without it and the budget could return to 600 ps, but it is kept;
+  without it. The budget stays at 650 ps all the same: the ready reaches
+  the partition from a top input port through one port buffer, so its
+  hold is repaired at the top, and two HB1xp67 delay cells on a ready at
+  600 ps would leave the flat setup check about 45 ps short;
 - the paths between the two clocks carry the clock phase window of release
   1.1 in their uncertainty: ``axi_clk`` may arrive up to 38 ps after
   ``clk`` and up to 39 ps before it at the block's pins, so ``axi_clk`` to
@@ -450,6 +453,40 @@ Release 1.3 is release 1.2 with the SRAM clocks gated (section Memories),
 under the same configurations, constraints, face and phase window. Its
 partition was laid out anew from synthesis and its top from release 1.1's
 sources against the new partition views.
+
+Release 1.4 is release 1.3 with its hold repair planned: the same RTL,
+function, face, clocks and phase window, the partition laid out anew from
+release 1.3's synthesis and the top from the same sources. Its only change
+of constraints is the earliest arrival of the partition inputs that the
+top's own registers drive.
+
+Partition input budgets (release 1.4)
+  Every partition input had a minimum input delay of 0 ps, counted, as all
+  port budgets, from the mean clock arrival at the partition's registers.
+  The spine (``bcast_valid``, ``bcast_data``) and ``rst_n`` leave the top's
+  registers, so their data cannot reach the pins at the clock edge. Flat
+  timing of release 1.3 across both levels, with the sign-off parasitics of
+  both levels, gives the earliest arrival at any partition's pin, counted
+  from that partition's mean clock arrival (midway between early and late):
+
+  ===========  ==========  ==========  ======================  ============
+  inputs       slow (SS)   fast (FF)   lesser, less 5 ps        minimum
+  ===========  ==========  ==========  ======================  ============
+  spine        10.5 ps     14.3 ps     5.5 ps                  5 ps
+  ``rst_n``    21.0 ps     21.5 ps     16.0 ps                 15 ps
+  ===========  ==========  ==========  ======================  ============
+
+  The 5 ps margin is the few picoseconds by which flat timing reads hold
+  worse than the partition's views, and each value is rounded down to a
+  multiple of 5 ps. ``partition_id`` is tied at the top and takes the
+  spine's. Most spine bits arrive far later (median 147 ps at FF and
+  248 ps at SS), but the spine's earliest bits set the budget of all. The
+  partition's timing views carry the hold arcs that follow from these
+  budgets, and the top repairs its paths into these pins with the 16 ps
+  margin of its own input ports. ``rast_ready`` and ``scan_in`` come
+  straight from the top's input ports through one port buffer, whose
+  registers lead the partitions' by only a few picoseconds at FF, so
+  they keep 0 ps, and ``rast_ready`` keeps its 650 ps maximum.
 
 Floorplan
 ---------

@@ -297,8 +297,12 @@ Known weaknesses and what was not checked
 - Mask macro 2's pins lost about 30 ps of lag against their registers at SS
   and 12 ps at FF, because release 1.2's 152 ps slew on them is gone; the
   other pins keep release 1.2's range.
-- The ready's budget stays at 650 ps outside the partition, although with
-  views written without the router's timing aim 600 ps would do.
+- Withdrawn in release 1.4: this record said that the ready's budget of
+  650 ps outside the partition could return to 600 ps once the views were
+  written without the router's timing aim. It cannot: the ready reaches the
+  partition from a top input port through one port buffer, so its hold is
+  repaired at the top, and two HB1xp67 delay cells on a ready at 600 ps
+  leave the flat setup check about 45 ps short. The budget stays at 650 ps.
 - Mutant 11 of the partition (``scan_en`` inverted at the test enable of
   a mask read gate) survives the sign-off's bench, because it changes
   nothing at the ports; only the project's SRAM clock check catches it.
