@@ -50,7 +50,9 @@ detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1
 # extraction does, so the margins are restored on the routed design.
 # The delay cells stay barred here, since the routed repair could not split
 # their chains.
+hold_inputs_tighten $hold_margin
 source $::env(PNR_HOOKS)/partition_routed_repair.tcl
+hold_inputs_restore $hold_margin
 
 # fill
 # Every row is filled, with decap cells where they fit.

@@ -91,12 +91,15 @@ set hold_buffer_percent 40
 # edges are hastened for switching neighbours, which sign-off does not
 # count, and by default the repair also keeps slack in hand at endpoints
 # that already meet the margin, which padded the shared SRAM input chains.
+# Paths from input ports are repaired to 20 ps, since the flow read them
+# some 9 ps above sign-off.
 if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set hold_plain 1
   set hold_cell_max_load 10.0
   set hold_split_buffer BUFx4_ASAP7_75t_R
   set hold_only_missed 1
+  set input_hold_margin 20
 }
 
 # routing

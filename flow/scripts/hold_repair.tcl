@@ -20,10 +20,15 @@
 #                      at endpoints that meet it (hook hold_only_missed.tcl,
 #                      which sets hold_repair_args, the repair's further
 #                      options)
+#   input_hold_margin  hold margin of the paths from input ports, where it
+#                      exceeds hold_margin: the flow's reading of those paths
+#                      ended some 9 ps above sign-off's in release 1.4's
+#                      first build (the reference register that the port
+#                      budgets count from is picked in each session)
 # Where these are not set, the repair is that of releases 1.0 to 1.3.
 
 foreach {name value} {hold_cells {} hold_plain 0 hold_cell_max_load 10.0 hold_split_buffer BUFx4_ASAP7_75t_R
-    hold_split 1 hold_only_missed 0 hold_repair_args {}} {
+    hold_split 1 hold_only_missed 0 hold_repair_args {} input_hold_margin {}} {
   if {![info exists ::$name]} {
     set ::$name $value
   }
@@ -73,9 +78,29 @@ proc hold_split_shared {} {
   return $swapped
 }
 
-# one hold repair of the stage, at the given margin; extra options go to
-# repair_timing (the route stage's calls give none)
+# The input ports' own margin is added for the span of a repair as a
+# minimum delay on every path from an input port, which raises those
+# paths' hold requirement by the difference and keeps their clocks,
+# uncertainty and library hold. The partition's constraints have no path
+# exception from an input port, so the flow's exceptions are removed after
+# the repair without touching the constraints.
+proc hold_inputs_tighten {margin} {
+  if {$::input_hold_margin eq "" || $::input_hold_margin <= $margin} {
+    return
+  }
+  set_min_delay [expr {$::input_hold_margin - $margin}] -from [all_inputs -no_clocks]
+  puts "hold repair: input ports to $::input_hold_margin ps, other paths to $margin ps"
+}
+proc hold_inputs_restore {margin} {
+  if {$::input_hold_margin eq "" || $::input_hold_margin <= $margin} {
+    return
+  }
+  unset_path_exceptions -hold -from [all_inputs -no_clocks]
+}
+
+# one hold repair of the stage, at the given margin
 proc repair_hold {margin stage_hook} {
+  hold_inputs_tighten $margin
   if {$::hold_plain} {
     source $::env(PNR_HOOKS)/partition_hold_plain.tcl
   }
@@ -102,4 +127,5 @@ proc repair_hold {margin stage_hook} {
   if {$::hold_plain} {
     source $stage_hook
   }
+  hold_inputs_restore $margin
 }
