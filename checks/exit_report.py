@@ -412,7 +412,7 @@ def write_grade(out, *args):
     section += paragraph("Release 1.4 is the function of release 1.1 at 900 MHz, built in a folder of its own and "
                          "signed off as binner_partition_900 and binner_900, with a clock gate in front of every "
                          "SRAM clock pin (since release 1.3) and a hold repair with the kit's delay cells on the "
-                         "plain timing, kept to the endpoints that miss its margin. It replaces release 1.3, whose "
+                         "timing as sign-off reads it, kept to the endpoints that miss its margin. It replaces release 1.3, whose "
                          "tables are in this report at commit ebe0e9a, as release 1.2's are at commit c307360. The "
                          "power and the drops rest on the kit's SRAM views, which bill an idle clock edge like an "
                          "access, so the saving that the gates give is an estimate. Its tables follow.")

@@ -1,15 +1,6 @@
 #!/usr/bin/env python3
-"""Hold cells of the 900 MHz grade (release 1.4 bars).
-
-Counts the cells that the layout's hold repair added, by their names, in
-the netlists of a partition and of the top: the repair names its cells
-hold*, and a scripted change on a routed top names its own *_hold_cell*,
-as the hold class scripts (flow/scripts/report_hold_classes.tcl and
-report_top_hold_classes.tcl) count them. A partition may hold at most
-1,500, and the block, eight partitions and the top, at most 13,000.
-
-    hold_cells.py --partition NETLIST --top NETLIST [--copies 8]
-"""
+# The repair names its cells hold* and a change on a routed top its own
+# *_hold_cell*, as the hold class scripts count them.
 import argparse
 import re
 import sys
@@ -38,7 +29,7 @@ def count(path, top):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="hold cells of the 900 MHz grade against release 1.4's bars")
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--copies", type=int, default=8)

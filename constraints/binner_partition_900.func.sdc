@@ -40,10 +40,10 @@ source [file join [file dirname [info script]] binner_partition.func.sdc]
 # The SRAM views state a default_max_transition of 227 ps, which the timer
 # holds no input pin to, so neither repair nor sign-off saw the mask
 # macros' write mask inputs, each net on all four macros behind an OR2x2,
-# reach 240 ps at SS. A limit on the design holds every pin, the SRAM
-# inputs among them, to the views' 227 ps; the cells' own limit is 320 ps.
-# A session that has set max_transition_limit to 0 first leaves it out, as
-# the release 1.4 start record does to time release 1.3's constraints.
+# reach 240 ps at SS in the first build of release 1.4. A limit on the
+# design holds every pin, the SRAM inputs among them, to the views' 227 ps;
+# the cells' own limit is 320 ps. A session that has set
+# max_transition_limit to 0 first leaves it out.
 if {![info exists max_transition_limit]} {
     set max_transition_limit 227
 }

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a copy of a partition netlist with 1,600 more hold cells, each a
-delay cell between a new net and nothing, named as the repair names its
-cells, for the hold cell check's bad input."""
+# a partition netlist with 1,600 more hold cells, each a delay cell on a net
+# of its own
 import sys
 
 source, target = sys.argv[1], sys.argv[2]

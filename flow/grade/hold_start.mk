@@ -55,7 +55,7 @@ hold-start: $(HOLD_START_DIR)/as_built/3_cts.odb $(HOLD_START_DIR)/delay_cells/3
 
 # trials from release 1.3's placement through the clock tree, route and
 # view stages, one change after another (runs/hold-start.rst): the delay
-# cells on the plain timing, then release 1.4's budgets, then the repair
+# cells without the timing aim, then release 1.4's budgets, then the repair
 # kept to endpoints that miss the margin
 HOLD_TRIALS := plain_cells budgets missed_only
 hold_trial_sdc = $(if $(filter plain_cells,$(1)),flow/grade/hold_start.sdc,constraints/binner_partition_900.func.sdc)

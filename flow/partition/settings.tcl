@@ -82,31 +82,24 @@ set hold_margin 10
 set hold_buffer_percent 40
 
 # hold repair of the 900 MHz grade from release 1.4 (flow/scripts/hold_repair.tcl)
-# The kit's delay cells are freed for hold repair alone: HB4xp67 gives about
-# 40 ps at the fast corner into 1.44 fF for the area of a BUFx4, which gives
-# 18 ps. A delay cell drives one SRAM pin or at most 10 fF. Hold is repaired
-# on the plain timing that sign-off reads, and only at the endpoints that
-# miss the margin. In release 1.3 both causes of the repair's overshoot were
-# at work (runs/hold-start.rst): under the layout tool's sign-off aim, early
-# edges are hastened for switching neighbours, which sign-off does not
-# count, and by default the repair also keeps slack in hand at endpoints
-# that already meet the margin, which padded the shared SRAM input chains.
-# Paths from input ports are repaired to 20 ps, since the flow read them
-# some 9 ps above sign-off.
+# The kit's delay cells are freed for hold repair alone. HB4xp67 gives about
+# 40 ps at the fast corner into 1.44 fF for the area of a BUFx4 (18 ps), but
+# its slew grows fast with load, so a delay cell that drives more than one
+# SRAM pin or more than 10 fF becomes a BUFx4 after each repair and the
+# repair runs again. Hold is repaired without the router's timing aim
+# (hook partition_hold_plain.tcl), which hastens early edges for switching
+# neighbours that sign-off does not count, and only at the endpoints that
+# miss the margin (hook hold_only_missed.tcl), where by default the repair
+# also pads endpoints that meet it. Both made release 1.3's repair overshoot
+# (run record Release 1.4: hold repair, starting point). Paths from input
+# ports are repaired to 20 ps, because the flow read them about 9 ps above
+# sign-off in the first build of release 1.4: the reference register of
+# the port budgets is picked in each session. The budgets stay as written.
 if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
   set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  set hold_plain 1
   set hold_cell_max_load 10.0
   set hold_split_buffer BUFx4_ASAP7_75t_R
+  set hold_plain 1
   set hold_only_missed 1
   set input_hold_margin 20
-}
-
-# routing
-# fill for the rows of both threshold voltages
-set fill_cells {}
-foreach vt {R L} {
-  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${name}_ASAP7_75t_$vt
-  }
 }

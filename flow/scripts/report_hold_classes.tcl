@@ -3,13 +3,8 @@ set corners {SS FF}
 source $::env(FLOW_SCRIPTS)/read_kit.tcl
 set_thread_count 2
 
-# Options from the environment, each with the default of the first reading:
-# HOLD_DB, the database (RESULTS/final.odb); HOLD_PARASITICS, "views" for
-# the extracted SPEF of the partition's views or "placement" for the
-# estimates of the clock tree stage; HOLD_AIM, "on" for the layout tool's
-# sign-off aim of the stage's hook, as the repair has it, or "off" for the
-# plain timing that sign-off and the views read; HOLD_MARGIN, the repair's
-# hold margin in ps (the settings' hold_margin).
+# database, parasitics (views or placement), the router's timing aim (on as
+# in repair, off as sign-off reads) and margin, from the environment
 set db_file [expr {[info exists ::env(HOLD_DB)] ? $::env(HOLD_DB) : "$::env(RESULTS)/final.odb"}]
 set parasitics [expr {[info exists ::env(HOLD_PARASITICS)] ? $::env(HOLD_PARASITICS) : "views"}]
 set aim [expr {[info exists ::env(HOLD_AIM)] ? $::env(HOLD_AIM) : "on"}]
@@ -41,7 +36,7 @@ switch -- $aim {
   off { source $::env(PNR_HOOKS)/partition_views.tcl }
   default { error "HOLD_AIM is on or off, not $aim" }
 }
-puts "hold classes of $db_file, parasitics $parasitics, sign-off aim $aim, margin $hold_margin ps"
+puts "hold classes of $db_file, parasitics $parasitics, timing aim $aim, margin $hold_margin ps"
 foreach corner $corners {
   set worst_hold [find_timing_paths -path_delay min -corner $corner]
   set worst_setup [find_timing_paths -path_delay max -corner $corner]
@@ -398,8 +393,7 @@ foreach key [lsort [dict keys $groups]] {
   puts [format $format {*}$key [llength $rows] $cells [format %.2f [expr {double($cells) / [llength $rows]}]] \
     [format %.1f [tcl::mathfunc::max {*}$slews]] [format %.1f [minimum $slacks]] $driver_text]
 }
-# delay cells that drive more than one SRAM pin or more than 10 fF, which
-# the grade's repair from release 1.4 splits with a plain buffer
+# delay cells on shared or heavy nets
 set delay_cells 0
 set shared_cells 0
 set heavy_cells 0

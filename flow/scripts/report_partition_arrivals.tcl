@@ -1,12 +1,5 @@
-# Earliest arrival of the top's data at the partition pins, in flat timing
-# across both levels at one corner, counted from the mean clock arrival at
-# the registers of the partition copy that the pin belongs to. That is the
-# frame of the partition's port budgets, whose minimum input delay must not
-# exceed these figures.
-#
-# Environment: KIT_TCL, ARR_CORNER (slow or fast), ARR_TOP_NETLIST,
-# ARR_PARTITION_NETLIST, ARR_TOP_SPEF, ARR_PARTITION_SPEF, ARR_SDC (the
-# top's functional constraints), ARR_OUT (a TSV file).
+# earliest arrival at the partition pins in flat timing, from each copy's
+# mean clock arrival, the frame of the partition's port budgets
 source $::env(KIT_TCL)
 set corner $::env(ARR_CORNER)
 
