@@ -203,8 +203,8 @@ the budgets, before the change was written, and row S6 is the change itself.
    * - H1
      - Each mask write data, write mask and address bit drives the same pin on all four mask macros, and each record write data bit both record macros. A delay cell ahead of two mask pins 33.6 um apart drives about 16 fF, where HB4xp67 gives about 345 ps of rise transition at SS against the SRAM views' 227 ps, and four pins exceed the cell's 23 fF maximum capacitance. The delay cells' 40 ps at FF holds only into 1.44 fF.
      - serious
-     - A delay cell drives one SRAM pin or at most 10 fF. After each hold repair of the partition, every delay cell that drives more than one SRAM pin or more than 10 fF becomes a BUFx4, so a shared chain ends in a plain buffer where it splits, and the repair runs again (``flow/scripts/hold_repair.tcl``). The worst transition at SS is read on every SRAM input, with setup on the repaired paths.
-     - The slew and capacitance checks of ``binner_partition_900``, and the SRAM pin table of the hold class script in the start record and for the release's partition (cells, worst transition and drivers by macro and bus).
+     - A delay cell drives one SRAM pin or at most 10 fF. After each hold repair of the partition, every delay cell that drives more than one SRAM pin or more than 10 fF becomes a BUFx4, so a shared chain ends in a plain buffer where it splits, and the repair runs again. The partition's constraints hold every pin to the SRAM views' 227 ps, which the timer applies to no SRAM input by itself, so repair and sign-off see the SRAM inputs' transition.
+     - The slew and capacitance checks of ``binner_partition_900`` under that limit, and the SRAM pin table of the hold class script (cells, worst transition at SS and drivers by macro and bus, with setup on the repaired paths) in the run record Release 1.4: hold repair, starting point, and on the release build in the release's record.
    * - H2
      - ``rast_ready`` and ``scan_in`` reach a partition from the top's input ports through one port buffer, with the top's minimum on ``rast*_ready`` at 0 in the locked limits. At FF the top's registers lead the partitions' by only 4.6 ps, and at SS by 29.6 ps, so their earliest arrival is about 0 and any margin leaves nothing to recover. Raising their minimum moves the partition's ready hold cells to the top, where two HB1xp67 on a ready at 600 ps leave about -45 ps in the flat setup check.
      - serious
@@ -214,4 +214,4 @@ the budgets, before the change was written, and row S6 is the change itself.
      - The top frees the same delay cells, and its ``geom_`` inputs hold 318 cells on 187 endpoints for a mean need of 34.3 ps, 1.7 cells where one 40 ps cell would do; its only timed delay cell gives 22 ps at FF. At about 20 ps a cell, a partition's 44,400 ps of hold delay takes some 2,200 cells, and H1 keeps about one delay cell a pin on the SRAM inputs. The planned bars of 1,000 a partition and 10,000 in the block had no support.
      - serious
      - The hold repair was rerun first on release 1.3's clock tree database with the delay cells freed, and counted by class, cell and SRAM pin (start record). The bars are 1,500 hold cells and 3,180 um2 a partition, 1,850 um2 at the top and 13,000 hold cells in the block.
-     - The start record of release 1.4 (``runs/hold-start.rst``, ``make hold-start``), the ``cell_area_um2`` goals of both grade configurations, and ``check-hold-cells`` of ``checks-final-900`` with its bad input.
+     - The run record Release 1.4: hold repair, starting point (``make hold-start``), the ``cell_area_um2`` goals of both grade configurations, and ``check-hold-cells`` of ``checks-final-900`` with its bad input.

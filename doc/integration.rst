@@ -310,6 +310,72 @@ the shift simulation pushed data through all 36. The gates' test enable is
 ``scan_en``, as every clock gate's: in shift each SRAM is clocked in every
 cycle, as in release 1.2.
 
+Release 1.4: hold repair
+------------------------
+
+Release 1.4 is release 1.3 with its hold repair planned instead of padded:
+the same RTL, function, face, clocks, clock phase window and port budgets at
+the block's pins. It replaces release 1.3 as release 1.3 replaced release
+1.2, and ``make handoff-900`` writes and checks its views into
+``build/grade_900/handoff`` with the stand-alone constraints committed in
+``constraints/handoff/grade_900``. Nothing differs at the block's pins
+beyond the figures below; every view differs in its contents, since both
+levels were laid out anew.
+
+Inside the block, the partition's input budgets changed. A block owner who
+places ``binner_partition`` in another top, or times it alone, must deliver
+its inputs within these windows, counted from the mean arrival of ``clk``
+at the partition's registers (the frame of the partition's timing views and
+of ``constraints/binner_partition_900.func.sdc``):
+
+.. list-table:: What the partition expects at its inputs (release 1.4)
+   :header-rows: 1
+
+   * - Inputs
+     - Earliest
+     - Latest
+     - Source in ``binner``
+   * - ``bcast_valid``, ``bcast_data``
+     - 5 ps (0 until release 1.3)
+     - 700 ps
+     - the spine's source registers, through the buffered spine
+   * - ``partition_id``
+     - 5 ps (0 until release 1.3)
+     - 700 ps
+     - tied at the top; timed as a spine input
+   * - ``rst_n``
+     - 15 ps (0 until release 1.3)
+     - 550 ps
+     - the reset pipeline's register for the partition
+   * - ``rast_ready``
+     - 0 ps
+     - 650 ps
+     - the top's ``rastN_ready`` input port, through one port buffer
+   * - ``scan_en``, ``scan_in``
+     - 0 ps
+     - 585 ps (3,350 ps in shift)
+     - the top's scan input ports
+   * - ``clk``
+     - 
+     - 
+     - the top's clock tree; the views give the partition's insertion delay
+
+The outputs keep release 1.3's windows: ``credit_return`` 0 to 800 ps,
+``idle`` 0 to 700 ps, ``rast_valid`` and ``rast_data`` 0 to 500 ps and
+``scan_out`` 0 to 585 ps (3,350 ps in shift), as required times after the
+same mean arrival. The new minimums come from flat timing of release 1.3:
+the earliest spine bit reached a partition pin 10.5 ps (SS) and 14.3 ps
+(FF) after that partition's mean clock arrival and the reset 21.0 and
+21.5 ps (specification, section 900 MHz grade, partition input budgets;
+run record Release 1.4: hold repair, starting point). In ``binner`` the top repairs its
+paths into these pins with a 16 ps margin against the partition's views,
+and flat timing across both levels checks them. A top that drives these
+pins from a register beside the partition, with less than 5 ps (15 ps for
+the reset) of clock-to-output and wire beyond the clock's skew, must add
+delay on its side.
+
+INSERTION
+
 Views
 -----
 

@@ -442,7 +442,8 @@ inside figure of each path above is 65 ps shorter (130 ps against
   without it. The budget stays at 650 ps all the same: the ready reaches
   the partition from a top input port through one port buffer, so its
   hold is repaired at the top, and two HB1xp67 delay cells on a ready at
-  600 ps would leave the flat setup check about 45 ps short;
+  600 ps would leave the flat setup check short, by about 45 ps by
+  estimate;
 - the paths between the two clocks carry the clock phase window of release
   1.1 in their uncertainty: ``axi_clk`` may arrive up to 38 ps after
   ``clk`` and up to 39 ps before it at the block's pins, so ``axi_clk`` to
@@ -456,9 +457,29 @@ sources against the new partition views.
 
 Release 1.4 is release 1.3 with its hold repair planned: the same RTL,
 function, face, clocks and phase window, the partition laid out anew from
-release 1.3's synthesis and the top from the same sources. Its only change
-of constraints is the earliest arrival of the partition inputs that the
-top's own registers drive.
+release 1.3's synthesis and the top from the same sources. Its constraints
+change in two ways. The partition inputs that the top's own registers drive
+get an earliest arrival above 0 ps (below), and the partition's design is
+held to the SRAM views' transition limit of 227 ps, which the timer applies
+to no input pin by itself. Synthesis reads the constraints without that
+limit, which is the layout's to meet.
+
+Release 1.4 sets these bars beside the locked limits, in the grade's
+configurations and the project's own checks. The hold cells are counted by
+their names in the sign-off netlists.
+
+=========================================  ============  ============
+figure                                     release 1.3   bar
+=========================================  ============  ============
+standard-cell area, partition              3,265.6 um2   3,180 um2
+standard-cell area, top                    1,781.9 um2   1,850 um2
+hold cells, a partition                    2,844         1,500
+hold cells, block (8 partitions and top)   23,437        13,000
+=========================================  ============  ============
+
+Every other figure of release 1.3 is kept, power not above release 1.3's.
+The hold cells on SRAM inputs rest on the typical-only SRAM views' 50 ps
+hold time, so their counts are estimates.
 
 Partition input budgets (release 1.4)
   Every partition input had a minimum input delay of 0 ps, counted, as all
@@ -466,8 +487,9 @@ Partition input budgets (release 1.4)
   The spine (``bcast_valid``, ``bcast_data``) and ``rst_n`` leave the top's
   registers, so their data cannot reach the pins at the clock edge. Flat
   timing of release 1.3 across both levels, with the sign-off parasitics of
-  both levels, gives the earliest arrival at any partition's pin, counted
-  from that partition's mean clock arrival (midway between early and late):
+  both levels (``make hold-start`` on release 1.3's release build), gives
+  the earliest arrival at any partition's pin, counted from that
+  partition's mean clock arrival (midway between early and late):
 
   ===========  ==========  ==========  ======================  ============
   inputs       slow (SS)   fast (FF)   lesser, less 5 ps        minimum

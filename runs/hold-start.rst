@@ -3,7 +3,7 @@ Release 1.4: hold repair, starting point
 
 Release 1.3 (commit ebe0e9a) routes 2,844 hold cells in each partition and
 685 at the top. Before any change to the layout, its databases were read
-again for the hold repair, as the plan of release 1.4 asks: the clock tree
+again for the hold repair: the clock tree
 stage's hold repair was run again with the kit's delay cells freed, the
 cells were counted by class, by cell and by SRAM pin, the overshoot of the
 repair was traced, and the earliest arrival of the top's data at the
@@ -18,11 +18,11 @@ makes the trials of the last section from the same build.
 
 - ``flow/scripts/report_hold_classes.tcl`` counts the cells that the repair
   names ``hold*`` by the class of the worst hold path through each, at
-  either corner, as in the hold-buffer record (``runs/hold-buffers.rst``).
-  It reads a clock tree database with placement estimates or a routed one
-  with the extracted parasitics of the partition's views, with the layout
-  tool's sign-off aim on, as the stages' hooks keep it during repair, or
-  off, on the plain timing that sign-off reads.
+  either corner, as in the run record Hold buffers of the partition. It
+  reads a clock tree database with placement estimates or a routed one
+  with the extracted parasitics of the partition's views, with the
+  router's timing aim on, as the stages keep it during repair, or off, as
+  sign-off reads the timing.
 - ``flow/scripts/report_partition_arrivals.tcl`` times both levels flat at
   one corner with the netlists and parasitics of the sign-off runs.
 
@@ -31,12 +31,13 @@ Clock tree stage with the delay cells freed
 
 The clock tree stage was run again on release 1.3's ``2_place.odb`` with
 release 1.3's constraints and settings (``as built``), and again with only
-HB1xp67 to HB4xp67 freed for its hold repair (``delay cells``,
-``flow/grade/hold_start_cells.tcl``: aim on, margin 10 ps, no split of
-shared chains). As built, it repeats release 1.3's stage exactly: 2,331
-hold cells, as in that stage's summary. Both were counted on their own
-clock tree database, with placement estimates and the aim on, as the repair
-read them.
+HB1xp67 to HB4xp67 freed for its hold repair (``delay cells``: aim on,
+margin 10 ps, no split of shared chains). As built, it repeats release
+1.3's stage exactly: 2,331 hold cells, as in that stage's summary. Both
+were counted on their own clock tree database, with placement estimates and
+the aim on, as the repair read them. The counts on SRAM inputs here and
+below rest on the typical-only SRAM views' 50 ps hold time and are
+estimates.
 
 .. list-table:: Hold cells at the clock tree stage, by class
    :header-rows: 1
@@ -96,7 +97,7 @@ By cell: as built 1,564 BUFx2 and 767 BUFx4 (192.3 um2, 13.8 ps a cell on
 the worst fast paths); with the delay cells 304 HB1xp67, 265 HB2xp67, 437
 HB3xp67, 187 HB4xp67, 8 BUFx2 and 3 BUFx4 (95.3 um2, 27.8 ps a cell). Of
 the 1,193 delay cells, 70 drive more than one SRAM pin and 22 more than
-10 fF, which the plan's rule forbids (review H1).
+10 fF, which the release's rule forbids (design review H1).
 
 .. list-table:: SRAM data inputs with the delay cells freed: hold cells on each pin's worst fast path, worst transition at SS (placement estimates)
    :header-rows: 1
@@ -150,17 +151,17 @@ the 1,193 delay cells, 70 drive more than one SRAM pin and 22 more than
 A pin's cells are those on its worst fast path, so a cell ahead of a shared
 net counts at each pin behind it. With the delay cells free, the mask
 macros' ``raddr_in``, ``wdata_in`` and ``wmask_in`` exceed the SRAM views'
-227 ps, as review H1 foresaw. The worst setup slack at SS on the repaired
-paths fell from -0.4 to +2.1 ps under the aim (input port class), so the
-delay cells cost no setup there; the stage's setup repair runs before the
-hold repair in both.
+227 ps, as design review H1 foresaw. The worst setup slack at SS on the
+repaired paths rose from -0.4 to +2.1 ps under the aim (input port class),
+so the delay cells cost no setup there. The stage's setup repair runs
+before the hold repair in both.
 
-The plan expected the delay cells alone to bring a partition to about
-2,200 hold cells after routing. At the clock tree stage they halve the
-count (1,204 against 2,331), more than the plan's 23%, because the mean
-delay a cell doubles (27.8 against 13.8 ps) and the class needs did not
-change. The routed count was not read in this trial; the trials below
-take each change to routing.
+The design review expected the delay cells alone to bring a partition to
+about 2,200 hold cells after routing (H3). At the clock tree stage they
+halve the count (1,204 against 2,331), more than that estimate's 23%,
+because the mean delay a cell doubles (27.8 against 13.8 ps) and the class
+needs did not change. The routed count was not read in this trial. The
+trials below take each change to routing.
 
 Overshoot
 ---------
@@ -169,8 +170,8 @@ Release 1.3's routed partition was read on the parasitics of its views
 twice: with the aim on, as the route stage's repair read it, and without
 it, as the sign-off command reads it. Without the aim the worst hold slack
 at FF is +16.5 ps, against +16.2 ps in release 1.3's sign-off run; with it
-+10.5 ps, the route stage's own summary. The plain reading is therefore the
-sign-off's.
++10.5 ps, the route stage's own summary. The reading without the aim is
+therefore the sign-off's.
 
 .. list-table:: Release 1.3, routed: endpoints that needed cells and their excess over the 10 ps margin (ps, worst of both corners)
    :header-rows: 1
@@ -178,8 +179,8 @@ sign-off's.
    * - Endpoint class
      - Needed, aim
      - Excess, aim
-     - Needed, plain
-     - Excess, plain
+     - Needed, without aim
+     - Excess, without aim
    * - SRAM write data
      - 289
      - 50.2
@@ -225,19 +226,20 @@ An endpoint needed cells if its slack less the delay of its hold cells lies
 under the margin. Two causes show:
 
 - The aim. Under it the repair hastens early edges for switching
-  neighbours, which sign-off does not count. Read plain, only 84 of the 297
-  SRAM write data endpoints with cells needed any, and 1 of 39 write mask
-  endpoints. Every cell on the others is excess to the sign-off. Under the
-  aim the clock tree stage's repair also counted 268 endpoints that met
-  hold and missed only the margin, and the layout tool notes that a margin
-  set for switching neighbours is paid twice under its aim.
+  neighbours, which sign-off does not count. Read without it, only 84 of
+  the 297 SRAM write data endpoints that have cells needed any (the aim's
+  reading sorts 291 endpoints into the class, of which 289 needed cells),
+  and 1 of 39 write mask endpoints. Every cell on the others is excess to
+  the sign-off. Under the aim the clock tree stage's repair also counted
+  268 endpoints that met hold and missed only the margin, so the 10 ps
+  margin, set for flat timing, came on top of the aim's own allowance.
 - Slack kept in hand. Even under the aim, at the repair's own reading on
   the clock tree database, the SRAM classes ended 26 to 46 ps above the
   margin, above one cell's delay at nearly every endpoint, whether or not
   the last cell of the chain drove several pins (``cts_as_built_aim``).
   By default the repair also keeps slack in hand at endpoints that meet
-  the margin. One SRAM address path, at the clock tree stage of the second
-  trial below, shows the effect on a shared net: a delay cell (17.8 ps at
+  the margin. One SRAM address path, at the clock tree stage of the
+  ``budgets`` trial below, shows the effect on a shared net: a delay cell (17.8 ps at
   FF) ahead of the buffer that drives one mask address bit to all four
   macros comes on top of a delay cell of the pin's own (45.8 ps), and the
   pin ends 56 ps above the margin, where it would have met the margin
@@ -295,18 +297,17 @@ The 24 ``partition_id`` pins are tied at the top and carry no timed data.
 The mean clock arrival at the copies' registers is 486.3 to 499.0 ps at SS
 and 286.1 to 300.3 ps at FF.
 
-The plan expected the spine and the reset, hundreds of micrometres from
-their source registers, to arrive well after the edge. Most spine bits do,
+The spine and the reset come from registers hundreds of micrometres away,
+and were expected to arrive well after the edge. Most spine bits do,
 but the earliest arrive 10.5 ps after it: the top balances its own
 registers to the partitions' mean arrival, so a bit with a short path from
 its source register arrives little more than a clock-to-output after the
 edge. The budgets therefore rise by little:
 the lesser of both corners less 5 ps, rounded down to 5 ps, gives 5 ps for
 the spine and ``partition_id`` and 15 ps for the reset (specification,
-section 900 MHz grade, partition input budgets). The plan's removal of
-"most cells on the spine and reset inputs" does not follow: those inputs
-need about 20 to 30 ps each, and 5 ps of budget takes off a few cells a
-class.
+section 900 MHz grade, partition input budgets). They do not remove most
+cells on those inputs, as was expected: those inputs need about 20 to
+30 ps each, and 5 ps of budget takes off a few cells a class.
 
 Trials towards release 1.4
 --------------------------
@@ -314,20 +315,21 @@ Trials towards release 1.4
 ``make hold-trials`` takes release 1.3's placement (``2_place.odb``, the
 same in every trial) through the clock tree, route and view stages of the
 partition flow in a folder of its own, one change after another, and counts
-the routed result with the class script on the plain timing with the
+the routed result with the class script without the aim, with the
 extracted parasitics of its views:
 
 - ``plain_cells``: the delay cells freed for hold alone, a delay cell on a
   shared or heavy net made a BUFx4 after each repair and the repair run
-  again (review H1), and hold repaired on the plain timing with the aim
-  turned off for the repair's span; release 1.3's constraints;
+  again (design review H1), and hold repaired with the aim turned off for
+  the repair's span; release 1.3's constraints;
 - ``budgets``: the same with release 1.4's constraints, that is the raised
   spine and reset budgets and the 227 ps transition limit;
 - ``missed_only``: the same, with the repair kept to the endpoints that
-  miss the margin. This is release 1.4's partition flow, on release 1.3's
-  placement.
+  miss the margin. This was release 1.4's partition flow until the paths
+  from input ports were given a margin of 20 ps, after the first build's
+  sign-off (release 1.4's record, section Development builds).
 
-.. list-table:: Routed trials, hold cells by class (plain timing)
+.. list-table:: Routed trials, hold cells by class (without the aim)
    :header-rows: 1
 
    * - Endpoint class
@@ -406,7 +408,7 @@ extracted parasitics of its views:
      - 128.7
      - 112.7
 
-.. list-table:: Excess over the margin at the endpoints that needed cells (ps, mean, plain timing)
+.. list-table:: Excess over the margin at the endpoints that needed cells (ps, mean, without the aim)
    :header-rows: 1
 
    * - Endpoint class
@@ -446,12 +448,12 @@ extracted parasitics of its views:
      - 13.2
 
 Release 1.3's column is its routed partition on the same reading (its
-SRAM transition from the aim's reading, 227.7 ps). Delay cells on the plain
-timing remove 71% of the hold cells; no delay cell is left on a net with
+SRAM transition from the aim's reading, 227.7 ps). Delay cells, repaired
+without the aim, remove 71% of the hold cells; no delay cell is left on a net with
 more than one SRAM pin or more than 10 fF in any trial. The raised budgets
-take 86 cells off the input ports (340 to 254); the transition limit makes
-the mask write mask and data nets faster, which also needs fewer cells
-there. Keeping the repair to missed endpoints halves the rest and brings
+take 86 cells off the input ports (340 to 254). The transition limit
+makes the mask write mask and data nets faster, and these then need fewer
+cells. Keeping the repair to missed endpoints halves the rest and brings
 every class's excess to about one cell or less, except the SRAM write data
 endpoints whose last cell drives several pins (4 of 22, 60.6 ps). The worst
 transition at an SRAM input in the ``plain_cells`` trial, 232.9 ps at the
@@ -459,8 +461,16 @@ mask write mask, is an OR2x2 of the mask logic with no hold cell, which
 the timer held to no limit; the constraints' 227 ps limit of the other two
 trials mends it (the grade's functional constraints).
 
-The plan expected 1,000 to 1,400 hold cells a partition once the overshoot
-was removed and the budgets raised. The trial of release 1.4's flow holds
-299, because the plain timing removes most of the need at the SRAM inputs,
-where release 1.3's needs rested on the aim's reading: without it, only 84
-of 297 SRAM write data endpoints needed cells at all.
+About 1,000 to 1,400 hold cells a partition were expected once the
+overshoot was removed and the budgets raised. The ``missed_only`` trial
+holds 299, because repair without the aim removes most of the need at the
+SRAM inputs, where release 1.3's needs rested on the aim's reading.
+
+Not checked
+-----------
+
+The trials were not signed off, and their scan chains, equivalence and
+power were not read, nor was a top built against them. The start record's
+counts by SRAM pin are by the worst fast path, so a cell ahead of a shared
+net counts once for each pin behind it. The SRAM figures rest on the
+typical-only views and are estimates.

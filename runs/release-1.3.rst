@@ -302,7 +302,8 @@ Known weaknesses and what was not checked
   written without the router's timing aim. It cannot: the ready reaches the
   partition from a top input port through one port buffer, so its hold is
   repaired at the top, and two HB1xp67 delay cells on a ready at 600 ps
-  leave the flat setup check about 45 ps short. The budget stays at 650 ps.
+  would leave the flat setup check short, by about 45 ps by estimate. The
+  budget stays at 650 ps.
 - Mutant 11 of the partition (``scan_en`` inverted at the test enable of
   a mask read gate) survives the sign-off's bench, because it changes
   nothing at the ports; only the project's SRAM clock check catches it.

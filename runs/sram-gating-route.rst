@@ -141,8 +141,9 @@ the budget could return to 600 ps. It was kept, because the partition meets
 650 ps with margin and a change would move the partition's port budget,
 which the release's frozen face does not need. (Withdrawn in release 1.4:
 the budget could not return to 600 ps, since the ready's hold is repaired
-at the top, and two HB1xp67 delay cells on a ready at 600 ps leave the
-flat setup check about 45 ps short; design review H2.)
+at the top, and two HB1xp67 delay cells on a ready at 600 ps would leave
+the flat setup check short, by about 45 ps by estimate; design review
+H2.)
 
 Not done
 --------
