@@ -103,3 +103,12 @@ if {[info exists ::env(PARTITION_GRADE)] && $::env(PARTITION_GRADE) ne ""} {
   set hold_only_missed 1
   set input_hold_margin 20
 }
+
+# routing
+# fill for the rows of both threshold voltages
+set fill_cells {}
+foreach vt {R L} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
