@@ -38,18 +38,18 @@ binner_900,bench_binning_cycles,2295
 binner_900,bench_replay_idle_cycles,0
 binner_900,bench_turnaround_cycles,10
 binner_900,binning_excess_cycles,-3
-binner_900,cell_area_um2,1781.91
+binner_900,cell_area_um2,1759.78
 binner_900,core_area_um2,160744
 binner_900,die_area_um2,160744
 binner_900,excepted_endpoints,0
 binner_900,exceptions,2
-binner_900,hold_slack_ns,0.010671
+binner_900,hold_slack_ns,0.004435
 binner_900,period_ns,1.111
-binner_900,power_mw,127.627
-binner_900,setup_slack_ns,0.062882
+binner_900,power_mw,126.315
+binner_900,setup_slack_ns,0.054381
 binner_900,synth_cells,7638
 binner_900,timed_endpoints,13254
-binner_900,wire_length_um,175235
+binner_900,wire_length_um,175338
 binner_partition,bench_binning_bound_cycles,2298
 binner_partition,bench_binning_cycles,2295
 binner_partition,bench_replay_idle_cycles,0
@@ -70,15 +70,15 @@ binner_partition_900,bench_binning_bound_cycles,2298
 binner_partition_900,bench_binning_cycles,2295
 binner_partition_900,bench_replay_idle_cycles,0
 binner_partition_900,bench_turnaround_cycles,10
-binner_partition_900,cell_area_um2,3265.57
+binner_partition_900,cell_area_um2,3112.06
 binner_partition_900,core_area_um2,12926
 binner_partition_900,die_area_um2,13426.1
 binner_partition_900,excepted_endpoints,0
 binner_partition_900,exceptions,2
-binner_partition_900,hold_slack_ns,0.016198
+binner_partition_900,hold_slack_ns,0.009024
 binner_partition_900,period_ns,1.111
-binner_partition_900,power_mw,15.1769
-binner_partition_900,setup_slack_ns,0.075565
+binner_partition_900,power_mw,15.0226
+binner_partition_900,setup_slack_ns,0.083233
 binner_partition_900,synth_cells,16704
 binner_partition_900,timed_endpoints,20168
-binner_partition_900,wire_length_um,166421
+binner_partition_900,wire_length_um,158773

@@ -20,34 +20,31 @@ set_timing_derate -late 1.0500
 set_load -pin_load 4.0000 [get_ports {geom_ready {rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast4_data[*]} rast4_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready {scan_out[*]}}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {axi_clk axi_rst_n clk {geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid scan_en {scan_in[*]}}]
 
-# axi_clk reaches u_axi_regs.bin_budget[16]$_DFFE_PP_/CLK at 312.1 ps early and 357.6 ps late
+# axi_clk reaches u_axi_regs.coverage_hi[10]$_DFFE_PP_/CLK at 292.4 ps early and 334.8 ps late
 
-# clk reaches u_axi_regs.coverage_sum[0]$_SDFF_PP0_/CLK at 326.6 ps early and 373.0 ps late
+# clk reaches u_batch_control.count[0]$_SDFFE_PP0P_/CLK at 304.2 ps early and 348.8 ps late
 
 # axi_clk ports
-set_input_delay -clock axi_clk -max 1537.62 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_input_delay -clock axi_clk -min 312.10 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_output_delay -clock axi_clk -max 826.09 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
-set_output_delay -clock axi_clk -min -315.81 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_input_delay -clock axi_clk -max 1514.84 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_input_delay -clock axi_clk -min 292.45 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_output_delay -clock axi_clk -max 845.47 [get_ports {{s_axi_rdata[8]} {s_axi_rdata[19]}}]
+set_output_delay -clock axi_clk -max 849.15 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[0]} {s_axi_rdata[1]} {s_axi_rdata[2]} {s_axi_rdata[3]} {s_axi_rdata[4]} {s_axi_rdata[5]} {s_axi_rdata[6]} {s_axi_rdata[7]} {s_axi_rdata[9]} {s_axi_rdata[10]} {s_axi_rdata[11]} {s_axi_rdata[12]} {s_axi_rdata[13]} {s_axi_rdata[14]} {s_axi_rdata[15]} {s_axi_rdata[16]} {s_axi_rdata[17]} {s_axi_rdata[18]} {s_axi_rdata[20]} {s_axi_rdata[21]} {s_axi_rdata[22]} {s_axi_rdata[23]} {s_axi_rdata[24]} {s_axi_rdata[25]} {s_axi_rdata[26]} {s_axi_rdata[27]} {s_axi_rdata[28]} {s_axi_rdata[29]} {s_axi_rdata[30]} {s_axi_rdata[31]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_output_delay -clock axi_clk -min -296.44 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[0]} {s_axi_rdata[1]} {s_axi_rdata[2]} {s_axi_rdata[3]} {s_axi_rdata[4]} {s_axi_rdata[5]} {s_axi_rdata[6]} {s_axi_rdata[7]} {s_axi_rdata[9]} {s_axi_rdata[10]} {s_axi_rdata[11]} {s_axi_rdata[12]} {s_axi_rdata[13]} {s_axi_rdata[14]} {s_axi_rdata[15]} {s_axi_rdata[16]} {s_axi_rdata[17]} {s_axi_rdata[18]} {s_axi_rdata[20]} {s_axi_rdata[21]} {s_axi_rdata[22]} {s_axi_rdata[23]} {s_axi_rdata[24]} {s_axi_rdata[25]} {s_axi_rdata[26]} {s_axi_rdata[27]} {s_axi_rdata[28]} {s_axi_rdata[29]} {s_axi_rdata[30]} {s_axi_rdata[31]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_output_delay -clock axi_clk -min -292.76 [get_ports {{s_axi_rdata[8]} {s_axi_rdata[19]}}]
 
 # clk ports
-set_input_delay -clock clk -max 843.01 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
-set_input_delay -clock clk -max 903.01 [get_ports {{geom_data[*]} geom_valid rst_n}]
-set_input_delay -clock clk -max 3373.01 [get_ports {scan_en {scan_in[*]}}]
-set_input_delay -clock clk -min 326.64 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
-set_output_delay -clock clk -max 123.53 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid}]
-set_output_delay -clock clk -max 127.54 [get_ports {{rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid}]
-set_output_delay -clock clk -max 130.54 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
-set_output_delay -clock clk -max 166.82 [get_ports {geom_ready}]
-set_output_delay -clock clk -max 2636.82 [get_ports {{scan_out[0]}}]
-set_output_delay -clock clk -max 2641.40 [get_ports {{scan_out[2]}}]
-set_output_delay -clock clk -max 2653.53 [get_ports {{scan_out[1]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]}}]
-set_output_delay -clock clk -max 2657.54 [get_ports {{scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -max 2660.54 [get_ports {{scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -max 2673.36 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -373.01 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -360.18 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -min -357.18 [get_ports {{rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -min -353.17 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {scan_out[1]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]}}]
-set_output_delay -clock clk -min -341.04 [get_ports {{scan_out[2]}}]
-set_output_delay -clock clk -min -336.46 [get_ports {geom_ready {scan_out[0]}}]
+set_input_delay -clock clk -max 818.80 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
+set_input_delay -clock clk -max 878.80 [get_ports {{geom_data[*]} geom_valid rst_n}]
+set_input_delay -clock clk -max 3348.80 [get_ports {scan_en {scan_in[*]}}]
+set_input_delay -clock clk -min 304.22 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
+set_output_delay -clock clk -max 147.01 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid}]
+set_output_delay -clock clk -max 152.93 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
+set_output_delay -clock clk -max 194.78 [get_ports {geom_ready}]
+set_output_delay -clock clk -max 2664.78 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -max 2677.01 [get_ports {{scan_out[1]} {scan_out[2]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -max 2682.93 [get_ports {{scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -max 2695.78 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -348.80 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -335.94 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -min -330.02 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid {scan_out[1]} {scan_out[2]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -min -317.79 [get_ports {geom_ready {scan_out[0]}}]
