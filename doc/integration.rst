@@ -374,8 +374,6 @@ pins from a register beside the partition, with less than 5 ps (15 ps for
 the reset) of clock-to-output and wire beyond the clock's skew, must add
 delay on its side.
 
-INSERTION
-
 Views
 -----
 
