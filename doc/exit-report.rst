@@ -324,18 +324,21 @@ run. The sign-off runs noted this on power and drop:
 
 .. The 900 MHz grade's section, from the grade's own build folder, follows.
 
-Release 1.3: 900 MHz grade with SRAM clock gating
--------------------------------------------------
+Release 1.4: 900 MHz grade with SRAM clock gating and planned hold repair
+-------------------------------------------------------------------------
 
-Release 1.3 is the function of release 1.1 at 900 MHz, built in a folder of
+Release 1.4 is the function of release 1.1 at 900 MHz, built in a folder of
 its own and signed off as binner_partition_900 and binner_900, with a clock
-gate in front of every SRAM clock pin. It replaces release 1.2, whose tables
-are in this report at commit c307360. The power and the drops rest on the
-kit's SRAM views, which bill an idle clock edge like an access, so the saving
-that the gates give is an estimate. Its tables follow.
+gate in front of every SRAM clock pin (since release 1.3) and a hold repair
+with the kit's delay cells on the timing as sign-off reads it, kept to the
+endpoints that miss its margin. It replaces release 1.3, whose tables are in
+this report at commit ebe0e9a, as release 1.2's are at commit c307360. The
+power and the drops rest on the kit's SRAM views, which bill an idle clock
+edge like an access, so the saving that the gates give is an estimate. Its
+tables follow.
 
-The tables below come from the build of commit ebe0e9a
-(``ebe0e9aa756de13cc2003299fa7883b4d7f51e3f``), read from the folder
+The tables below come from the build of commit 805d19b
+(``805d19bbed204c3de2a4fd39224b7904dc1b989b``), read from the folder
 ``build/grade_900`` by ``checks/exit_report.py``. The sign-off run of
 ``binner_partition_900`` ended in SIGNOFF PASS, and that of ``binner_900`` in
 SIGNOFF PASS.
@@ -506,21 +509,21 @@ routed layout.
      - met
      - 0
    * - placement
-     - 17,749
-     - 16,349
-     - 1,400
+     - 18,346
+     - 16,466
+     - 1,880
      - 0
      - 0
-     - 92.1%
+     - 89.8%
      - met
      - 1,785
    * - final
-     - 21,422
-     - 18,720
-     - 2,702
+     - 19,617
+     - 18,076
+     - 1,541
      - 0
      - 0
-     - 87.4%
+     - 92.1%
      - met
      - 0
 
@@ -546,21 +549,21 @@ routed layout.
      - met
      - 0
    * - placement
-     - 9,817
-     - 7,871
-     - 1,946
+     - 9,796
+     - 7,878
+     - 1,918
      - 0
      - 0
-     - 80.2%
+     - 80.4%
      - met
      - 12,090
    * - final
-     - 13,158
-     - 9,291
-     - 3,867
+     - 12,779
+     - 9,029
+     - 3,750
      - 0
      - 0
-     - 70.6%
+     - 70.7%
      - met
      - 0
 
@@ -586,29 +589,29 @@ an estimate.
      - Worst point (um)
    * - ``binner_partition``
      - VDD
-     - 0.369%
-     - 2.58
+     - 0.355%
+     - 2.48
      - 1.0%
      - met
-     - clkbuf_leaf_3_clk (81.5, 40.2)
+     - clkbuf_g_mask_2__u_mask_u_macro (62.9, 64.5)
    * - ``binner_partition``
      - VSS
-     - 0.352%
-     - 2.47
+     - 0.308%
+     - 2.16
      - 1.0%
      - met
-     - clkbuf_leaf_3_clk (81.5, 40.0)
+     - clkbuf_g_mask_2__u_mask_u_macro (62.9, 64.8)
    * - ``binner``
      - VDD
-     - 0.654%
-     - 4.57
+     - 0.647%
+     - 4.53
      - 2.0%
      - met
      - u_partition_6 (399.1, 71.7)
    * - ``binner``
      - VSS
-     - 0.698%
-     - 4.88
+     - 0.691%
+     - 4.83
      - 2.0%
      - met
      - u_partition_1 (167.6, 211.4)
@@ -622,24 +625,24 @@ an estimate.
      - Limit
      - Result
    * - VDD
-     - 0.369% + 0.654%
-     - 1.022%
+     - 0.355% + 0.647%
+     - 1.002%
      - 3.0%
      - met
    * - VSS
-     - 0.352% + 0.698%
-     - 1.050%
+     - 0.308% + 0.691%
+     - 0.999%
      - 3.0%
      - met
    * - worst rail of each level
-     - 0.369% + 0.698%
-     - 1.066%
+     - 0.355% + 0.691%
+     - 1.046%
      - 3.0%
      - met
 
-The workload power that the drops rest on is 15.2 mW at ``binner_partition``
-(11.4 mW in macros) and 127.6 mW at ``binner`` (121.4 mW in macros). At the
-top the eight partitions count as macros, each with the 15.2 mW of its own
+The workload power that the drops rest on is 15.0 mW at ``binner_partition``
+(11.4 mW in macros) and 126.3 mW at ``binner`` (120.2 mW in macros). At the
+top the eight partitions count as macros, each with the 15.0 mW of its own
 run. The sign-off runs noted this on power and drop:
 
 * ``binner_partition``: activity comes from a run without cell delays, so
@@ -651,6 +654,6 @@ run. The sign-off runs noted this on power and drop:
   shapes on M6; VSS over its 24 pin shapes on M6
 * ``binner``: activity comes from a run without cell delays, so glitch power
   is left out
-* ``binner``: each binner_partition counts with the 15.18 mW of its own run
+* ``binner``: each binner_partition counts with the 15.02 mW of its own run
 * ``binner``: static, with ideal supplies: VDD at the 594 points of
   power.sources; VSS at the 495 points of power.sources

@@ -374,6 +374,46 @@ pins from a register beside the partition, with less than 5 ps (15 ps for
 the reset) of clock-to-output and wire beyond the clock's skew, must add
 delay on its side.
 
+.. list-table:: Release 1.3 and release 1.4 at the block's pins
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``clk`` insertion at SS / TT / FF, mean over the top's flip-flops
+     - 465.8 / 352.7 / 288.7 ps
+     - 428.7 / 323.1 / 262.8 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the partitions' flip-flops
+     - 495.4 / 366.0 / 293.3 ps
+     - 453.7 / 337.1 / 271.4 ps
+   * - ``clk`` insertion at SS / TT / FF, mean over the 48 SRAM clock pins
+     - 520.9 / 383.6 / 306.1 ps
+     - 480.6 / 355.6 / 285.0 ps
+   * - ``axi_clk`` insertion at SS / TT / FF, mean over 78 flip-flops
+     - 456.4 / 333.7 / 261.5 ps
+     - 427.6 / 312.7 / 245.0 ps
+   * - clock phase window, published; measured late and early (hold at FF)
+     - 38 / 39 ps; 82.8 and 70.7 ps
+     - 38 / 39 ps; 46.8 and 47.1 ps
+   * - power on the workload, TT
+     - 127.6 mW, 182.3 mA
+     - 126.3 mW, 180.5 mA
+   * - static drop, partition / top
+     - 0.369% / 0.698%
+     - 0.355% / 0.691%
+
+The insertion delays fell by about 30 to 40 ps at SS in the top's own
+tree, while the partition's tree keeps release 1.3's 228 ps. The cause
+was not traced. The slack between the two clocks
+still allows the published window: ``axi_clk`` may lag by 46.8 ps (hold
+from ``clk`` to ``axi_clk`` at FF) and lead by 47.1 ps (hold from
+``axi_clk`` to ``clk`` at FF), with the 8 ps of hold uncertainty of every
+path counted, and setup between the clocks leaves 92.4 ps at SS. The
+insertion delays and the window come from ``make clock-insertion-900`` on
+the netlists and parasitics of the sign-off runs of the development build
+whose layouts equal the release build's (run record Release 1.4, section
+Sums). The power and drop are those runs' figures.
+
 Views
 -----
 

@@ -7,8 +7,8 @@ the sign-off command where the stage says so. The records named in the last
 column give the paths, the cause and the fix. ``binner.png`` (the routed top)
 and ``binner_partition_place.png`` (the placed partition) are made by ``make
 runs-pictures`` from the release build of commit 4c75537. ``binner_900.png``, the
-routed top of the 900 MHz grade in release 1.3, is made by ``make
-runs-picture-grade`` from the release build of commit ebe0e9a.
+routed top of the 900 MHz grade in release 1.4, is made by ``make
+runs-picture-grade`` from the release build of commit 805d19b.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +433,83 @@ runs-picture-grade`` from the release build of commit ebe0e9a.
      - 0
      - 13,426 and 160,744
      - ``release-1.3.rst``
+   * - P13
+     - binner_partition_900, 232f631 (delay cells for hold, repair without the router's timing aim and only at missed endpoints, raised spine and reset budgets)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (29), 233 hold cells, 3,042.4 um2, 14.97 mW; the mask write mask inputs at 240 ps at SS, not held
+     - +62.8 ps by sign-off
+     - 0
+     - +9.2 ps fast by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``release-1.4.rst``
+   * - T16
+     - binner_900, 232f631 (against P13's views, hold repaired as in release 1.3)
+     - routed (flow); dropped: 901 hold cells, 1,928.5 um2 of cells, over the 1,850 um2 goal
+     - +52.2 ps (flow)
+     - 0
+     - +7.6 ps fast (flow)
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.4.rst``
+   * - T17
+     - binner_900, 712aca9 (hold repaired only at missed endpoints)
+     - routed (flow): 1,793.3 um2 of cells; not signed off, since P13 was replaced
+     - +44.8 ps (flow)
+     - 0
+     - +6.8 ps fast (flow)
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.4.rst``
+   * - P14
+     - binner_partition_900, 66af6f7 (227 ps transition limit on the design)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (29), 302 hold cells, 3,117.8 um2; synthesis changed by the limit (16,742 cells); hold +1.2 ps at SS on spine input paths
+     - +90.7 ps by sign-off
+     - 0
+     - +1.2 ps slow, +2.0 ps fast by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``release-1.4.rst``
+   * - T18
+     - binner_900, 66af6f7 (against P14's views)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (30), 227 hold cells, 1,775.2 um2
+     - +54.1 ps by sign-off
+     - 0
+     - +7.2 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.4.rst``
+   * - P15
+     - binner_partition_900, 5cb14df (synthesis without the limit, input paths repaired to 20 ps)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (29), 394 hold cells, 3,112.1 um2, 15.02 mW, drop 0.355%
+     - +83.2 ps by sign-off
+     - 0
+     - +9.0 ps fast by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``release-1.4.rst``
+   * - T19
+     - binner_900, 5cb14df (against P15's views)
+     - routed (flow); sign-off whole with --record: SIGNOFF PASS (30), 266 hold cells, 1,759.8 um2, 126.32 mW, drop 0.691%; flat timing +54.4 ps and +4.4 ps; checks-final-900 19 of 19
+     - +54.4 ps by sign-off
+     - 0
+     - +4.4 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.4.rst``
+   * - C10
+     - binner_partition_900 and binner_900, clean checkout of 805d19b (release 1.4)
+     - make signoff RELEASE=1.4 start to finish, 4,567 s: release 1.1's layouts with its manifest's sums, the grade from RTL with the DEF and netlists of P15 and T19, SIGNOFF PASS binner_partition_900 (30), SIGNOFF PASS binner_900 --release (31), 126.32 mW, 3,418 hold cells in the block; checks-final-900 19 of 19; make handoff-900
+     - +83.2 ps, +54.4 ps; flat +54.4 ps
+     - 0
+     - +9.0 ps, +4.4 ps fast; flat +4.4 ps
+     - 0
+     - 0
+     - 13,426 and 160,744
+     - ``release-1.4.rst``
