@@ -273,7 +273,11 @@ routed repair keeps working parasitics, so paths from input ports read
 about 9 ps better in the flow than at sign-off. Two changes followed.
 Synthesis reads the constraints without the transition limit, which gives
 release 1.3's netlist again (72ca97ade03644f5), and the partition's repair
-takes paths from input ports to 20 ps. The third build is the release's:
+takes paths from input ports to 20 ps, again as a minimum delay for the
+span of each repair. In a session on the second build's partition, a
+minimum delay of 10 ps from every input port moved that spine path's hold
+slack at FF from -6.1 to -16.1 ps (read with the aim), and removing it
+gave -6.1 ps again. The third build is the release's:
 394 hold cells in the partition, whose sign-off reads +9.0 ps at FF on a
 path between its own flip-flops and +32.9 ps at SS, and 266 at the top.
 
