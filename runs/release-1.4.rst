@@ -66,6 +66,9 @@ checks of both levels, the SRAM clock check and its bad input, and the hold
 cell check (394 a partition, 3,418 in the block) with its bad input of
 1,994 cells, which failed as it should.
 
+After the run, ``.ci/run`` passed 12 of 12 steps in 987 s on a fresh clone
+of 805d19b with an empty ``HOME``, on a machine otherwise idle.
+
 Figures against the targets
 ---------------------------
 
