@@ -118,10 +118,10 @@ def main():
         return base.pin_net(names[0], "QN")
 
     def base_port_net(port):
-        # an input port drives one buffer, whose output the logic reads
+        # an input port drives one buffer or delay cell, whose output the logic reads
         loads = base.loads.get(port, [])
-        if len(loads) != 1 or not base.cells[loads[0][0]][0].startswith("BUF"):
-            raise SystemExit(f"plan: input port {port} does not drive one buffer in the base netlist")
+        if len(loads) != 1 or not base.cells[loads[0][0]][0].startswith(("BUF", "HB")):
+            raise SystemExit(f"plan: input port {port} does not drive one buffer or delay cell in the base netlist")
         return base.pin_net(loads[0][0], "Y")
 
     # new registers and their fan-in cones, copied from the reference
