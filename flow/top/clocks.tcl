@@ -159,5 +159,9 @@ proc tighten_input_hold {} {
         set_min_delay $extra -to $pins
         puts "partition pins: hold repaired to $::input_hold_margin ps at [llength $pins] pins with raised budgets"
     }
+    if {$::crossing_hold_margin} {
+        set_min_delay $extra -from [get_clocks axi_clk] -to [get_clocks clk]
+        puts "axi_clk to clk: hold repaired to $::input_hold_margin ps"
+    }
 }
 

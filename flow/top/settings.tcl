@@ -71,6 +71,7 @@ set hold_margin 6
 set input_hold_margin $hold_margin
 set partition_raised_pins {}
 set hold_only_missed 0
+set crossing_hold_margin 0
 if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
     set input_hold_margin 16
     # From release 1.4 hold is repaired only at the endpoints that miss the
@@ -83,6 +84,11 @@ if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
     # input delay above 0 (the grade's partition constraints), and the top
     # repairs the paths into them with the input ports' margin.
     set partition_raised_pins {u_partition_*/bcast_valid u_partition_*/bcast_data[*] u_partition_*/rst_n}
+    # Sign-off reads the late leaves of the clk tree up to 10 ps later at the
+    # fast corner than the flow does (368.9 against 358.9 ps at a counter of
+    # the AXI registers in release 1.5's first build). On paths from axi_clk
+    # to clk nothing cancels that, so they take the input ports' margin.
+    set crossing_hold_margin 1
 }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
