@@ -90,11 +90,11 @@ $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH
 include tools/equiv.mk
 
 # layout
-# The grade's top is synthesized from the sources of release 1.1 (make
-# eco-src), which hold the counter clear.
-ifneq ($(GRADE),)
+# Both tops are synthesized from the sources of release 1.1 (make eco-src),
+# which hold the counter clear. Since release 1.5 the 850 MHz top is laid
+# out from them as the grade's is, and the change of release 1.1 on the
+# routed base top is no longer built.
 TOP_NETLIST := $(BUILD)/eco/counter_clear/synth/synth.v
-endif
 -include flow/partition/partition.mk
 -include flow/top/top.mk
 include flow/handoff.mk
@@ -154,17 +154,18 @@ ci-model:
 	python3 model/binner_model.py --check
 	python3 model/gen_cases.py --verify
 
-# The release 1.0 RTL and bench are locked, and every release 1.0 bench run
-# is the first part of a release 1.1 run, so CI judges the top's function on
-# release 1.1 (ci-function-eco) and keeps this step for a run by hand.
+# Every bench run of the base top is the first part of a release 1.1 run,
+# so CI judges the top's function on release 1.1 (ci-function-eco) and
+# keeps this step for a run by hand.
 ci-function-top:
 	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
 ci-bench-probes: bench-probes
 
-# The partition's own function run (lock, design and bench of release 1.0's
-# partition, whose RTL and bench are locked and unchanged) runs in make
-# signoff, outside CI, to keep CI near its 20 minutes.
+# The partition's own function run (lock, design and bench) runs in make
+# signoff's partition sign-off, outside CI, to keep CI near its 20 minutes.
+# Its bench is the top's, with the partition's RTL among the top's, which
+# CI runs in ci-function-eco.
 function-partition:
 	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/function/binner_partition
 
@@ -194,43 +195,53 @@ ci-early-grade-top: eco-synth-900
 		--out $(CI_DIR)/binner_900-early
 
 # whole build and sign-off, outside CI
-# Every level is built from its synthesis to GDS, the sign-off command runs
-# on the partition and then on the top, and the project's own checks follow.
-# The counter clear of release 1.1 is made on the routed top and signed off
-# at its release bars. The two tops' sign-off runs need only the partition's
-# and go side by side, each on half the cores. The 900 MHz grade, release
-# 1.4 since its planned hold repair, is built in its own folder; release 1.1's
-# routed top and partition are the start of its frozen face, so they are
-# built first. RELEASE=1.4 runs only what release 1.4 needs, with its
-# hand-off and the partition's function run that CI leaves out (without
-# RELEASE, signoff-partition runs it in full), and RELEASE=1.1 only
-# releases 1.0 and 1.1; without RELEASE every
-# release is built and signed off. Releases 1.2 and 1.3 are built from their
-# own commits, since the grade's hold repair changed in release 1.4.
-# Each step runs even when one before it failed, so that one run shows all
-# the failures.
+# Release 1.5 carries the short reset repair into every configuration: the
+# partition and the base top from RTL, the counter clear of release 1.1 on
+# the routed top, and the 900 MHz grade's partition and top, whose face is
+# release 1.1's. The run goes in phases, and the lanes of a phase go side by
+# side, each a list of targets joined by '+' and each with an equal share of
+# SIGNOFF_CORES. The 850 MHz lanes build in build/ and the grade's in its own
+# folder, so no two lanes share a stage. A top's run needs its partition's
+# verdict (levels), and the project's own checks read the netlists and
+# parasitics of the sign-off runs. Every lane runs even when one before it
+# failed, so that one run shows all the failures.
+# Releases 1.0 to 1.4 are built from their own commits.
 SIGNOFF_CORES := 8
 RELEASE ?=
-ifneq ($(filter-out 1.0 1.1 1.4,$(RELEASE)),)
-$(error RELEASE=$(RELEASE): this commit builds releases 1.0, 1.1 and 1.4; release 1.2 is built from commit c307360 and release 1.3 from commit ebe0e9a)
+ifneq ($(filter-out 1.5,$(RELEASE)),)
+$(error RELEASE=$(RELEASE): this commit builds release 1.5; release 1.0 is built from commit 4c75537, release 1.1 from eb61b4a, 1.2 from c307360, 1.3 from ebe0e9a and 1.4 from 805d19b)
 endif
-SIGNOFF_STEPS_850 := final-partition signoff-partition final-top final-eco signoff-tops checks-final checks-eco
-SIGNOFF_STEPS_900 := final-partition-900 final-top-900 signoff-grade checks-final-900
-SIGNOFF_STEPS := $(if $(filter 1.4,$(RELEASE)),final-partition final-top final-eco function-partition $(SIGNOFF_STEPS_900) handoff-900,\
-	$(SIGNOFF_STEPS_850) $(if $(filter 1.0 1.1,$(RELEASE)),,$(SIGNOFF_STEPS_900)))
+SIGNOFF_PHASES := layout partitions tops checks handoff
+SIGNOFF_LANES_layout := final-partition+final-top+final-eco final-partition-900+final-top-900
+SIGNOFF_LANES_partitions := signoff-partition signoff-partition-900
+SIGNOFF_LANES_tops := signoff-top signoff-eco signoff-top-900
+SIGNOFF_LANES_checks := checks-final+checks-eco checks-final-900
+SIGNOFF_LANES_handoff := handoff+handoff-eco handoff-900
 
-# Targets that end in -900 stay off the phony list, which would hide them
-# from the pattern rule of the grade.
-.PHONY: signoff $(filter-out %-900,$(SIGNOFF_STEPS)) signoff-top signoff-eco signoff-grade handoff
+.PHONY: signoff signoff-partition signoff-top signoff-eco signoff-grade handoff
 
 signoff:
-	@passed=0; failed=0; missed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
-	done; \
-	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	@mkdir -p $(BUILD)/logs; \
+	for phase in $(SIGNOFF_PHASES); do \
+		case $$phase in \
+			layout) lanes="$(SIGNOFF_LANES_layout)";; partitions) lanes="$(SIGNOFF_LANES_partitions)";; \
+			tops) lanes="$(SIGNOFF_LANES_tops)";; checks) lanes="$(SIGNOFF_LANES_checks)";; \
+			handoff) lanes="$(SIGNOFF_LANES_handoff)";; esac; \
+		count=$$(echo $$lanes | wc -w); share=$$(( $(SIGNOFF_CORES) / count )); [ $$share -ge 1 ] || share=1; \
+		echo "== $$phase: $$lanes ($$share cores a lane) $$(date -u +%H:%M:%S)"; \
+		for lane in $$lanes; do \
+			( for step in $$(echo $$lane | tr '+' ' '); do \
+				start=$$(date +%s); \
+				if $(MAKE) --no-print-directory SIGNOFF_CORES=$$share $$step > $(BUILD)/logs/$$step.log 2>&1; \
+				then echo "pass $$step $$(( $$(date +%s) - start )) s"; \
+				else echo "FAIL $$step $$(( $$(date +%s) - start )) s, see $(BUILD)/logs/$$step.log"; fi; \
+			done ) > $(BUILD)/logs/lane-$$lane.txt & \
+		done; wait; \
+		for lane in $$lanes; do cat $(BUILD)/logs/lane-$$lane.txt; done; \
+	done 2>&1 | tee $(BUILD)/logs/signoff-steps.txt; \
+	passed=$$(grep -c '^pass ' $(BUILD)/logs/signoff-steps.txt); failed=$$(grep -c '^FAIL ' $(BUILD)/logs/signoff-steps.txt); \
+	for log in signoff-partition signoff-partition-900 signoff-top signoff-eco signoff-top-900; do \
+		echo "$$log: $$(tail -n 1 $(BUILD)/logs/$$log.log 2>/dev/null)"; done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -240,23 +251,11 @@ signoff-partition:
 signoff-top:
 	$(SIGNOFF) run signoff/binner$(G).toml $(if $(G),--release) -j $(SIGNOFF_CORES)
 
-# Both runs start from one recipe, not two makes, so that no two makes share
-# the build folder's stamps.
-signoff-tops: eco-src
-	@mkdir -p $(BUILD)/logs; status=0; half=$$(( ($(SIGNOFF_CORES) + 1) / 2 )); \
-	$(SIGNOFF) run signoff/binner.toml -j $$half > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/binner_eco1.toml --release -j $$half > $(BUILD)/logs/signoff-eco.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; wait $$eco || status=1; \
-	tail -n 1 $(BUILD)/logs/signoff-top.log $(BUILD)/logs/signoff-eco.log; exit $$status
-
-# The grade's top counts each partition copy with the power of the grade's
-# partition run and checks that run's verdict on the same GDS (levels), so
-# the partition's run goes first, each on all the cores.
+# the grade's partition and then its top, whose power and levels read the
+# partition's run
 signoff-grade: eco-src-900
-	@mkdir -p $(BUILD)/logs; status=0; \
-	$(SIGNOFF) run signoff/binner_partition_900.toml -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-partition-900.log 2>&1 || status=1; \
-	$(SIGNOFF) run signoff/binner_900.toml --release -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff-top-900.log 2>&1 || status=1; \
-	tail -n 1 $(BUILD)/logs/signoff-partition-900.log $(BUILD)/logs/signoff-top-900.log; exit $$status
+	$(MAKE) --no-print-directory signoff-partition-900
+	$(MAKE) --no-print-directory signoff-top-900
 
 checks-final:
 	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
