@@ -159,9 +159,11 @@ proc tighten_input_hold {} {
         set_min_delay $extra -to $pins
         puts "partition pins: hold repaired to $::input_hold_margin ps at [llength $pins] pins with raised budgets"
     }
+    # Only register endpoints: at an output port a minimum delay takes the
+    # place of the port's own hold check, which the repair then left alone.
     if {$::crossing_hold_margin} {
-        set_min_delay $extra -from [get_clocks axi_clk] -to [get_clocks clk]
-        puts "axi_clk to clk: hold repaired to $::input_hold_margin ps"
+        set_min_delay $extra -from [get_clocks axi_clk] -to [all_registers -clock clk -data_pins]
+        puts "axi_clk to clk: hold repaired to $::input_hold_margin ps at registers"
     }
 }
 
