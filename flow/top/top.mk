@@ -43,7 +43,7 @@ picture-top: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 TOP_FLOORPLAN_INPUTS := $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
 	flow/top/scan_through.tcl flow/scripts/scan_insert.tcl
 
-$(TOP_DIR)/floorplan.odb: $(call stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS),$(PNR_RUN)) \
+$(TOP_DIR)/floorplan.odb: $(call stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS),$(PNR_RUN) $(TOP_NETLIST)) \
 		$(TOP_NETLIST) $(TOP_VIEW_FILES) | $(KIT_DIR)/kit.mk
 	@$(call top_stage,flow/top/floorplan.tcl,floorplan)
 	@grep '^floorplan: ' $(TOP_DIR)/logs/floorplan.log
