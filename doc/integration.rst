@@ -982,8 +982,8 @@ for at least 8 cycles of ``axi_clk``, and released together at a common
 rising edge of the two clocks. This is the sequence that the testbench and
 the four-state reset check apply, and the configuration registers have no
 defined value before the AXI reset. After power-up either reset may be
-asserted alone at any time, and the interface document (section Resets)
-gives what each does at the ports.
+asserted alone at any time, for any number of cycles from one, and the
+interface document (section Resets) gives what each does at the ports.
 
 Port timing
 -----------

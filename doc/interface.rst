@@ -181,7 +181,7 @@ A batch holds up to 256 stored triangles, each with its index (0 to 255) in orde
    * - a write of 1 to ``COMMAND.FLUSH``
      - at once, between two triangles
 
-A batch that holds no stored triangle is never closed, so no close cause acts on an empty batch, and the batch sequence does not advance. ``BIN_BUDGET`` is sampled when a batch receives its first stored triangle, so a write takes effect from the next batch on.
+A batch that holds no stored triangle is never closed, so no close cause acts on an empty batch, and the batch sequence does not advance. ``BIN_BUDGET`` is sampled when a batch receives its first stored triangle, so a write takes effect from the next batch on. A write accepted at the rising edge that ends core cycle A applies to every batch whose first stored triangle is issued in cycle A + 2 or later.
 
 Rate and close decision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Each triangle is issued to the partitions by the top in its issue cycle and hold
 
 ``issue(i) = max(g(i) + 5, issue(i-1) + max(1, K(i-1)))``
 
-unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate.
+unless a partition has run out of input credits (a partition that waits for a free buffer). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. Triangle i is accepted by cycle issue(i-1) + max(1, K(i-1)) - 5 when it is presented by then.
 
 A close after a triangle (``flush``, slots and budget) is decided in the issue cycle of the closing triangle. A close before a ``new_state`` triangle i is decided in cycle ``max(g(i) + 5, issue(i-1) + 1)``, the first cycle in which triangle i is the top's next candidate. When the issue slot is still held in that cycle, the close is sent at once in a word without a triangle, and triangle i follows in its issue cycle as index 0 of a new batch. A ``COMMAND.FLUSH`` write accepted at the rising edge that ends core cycle A is decided in cycle A + 2. If a stored triangle is issued in that cycle, the close rides on it as a close before it. Otherwise the close is sent as a word of its own, during a hold too. A close word waits only for a credit of every partition. A ``FLUSH`` therefore never delays a triangle, and the issue formula above holds with it.
 
@@ -202,7 +202,12 @@ A close is without contention when replay of every earlier batch has finished on
 Two-buffer cost
 ~~~~~~~~~~~~~~~
 
-A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. This costs binning at most 12 cycles a batch. It happens only where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition keep the stated rate for every D up to 8 with P / D below two thirds. Replay itself continues without an idle cycle from one batch into the next wherever the next batch was closed before the last bin of the one before started.
+A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. Binning can then wait until the batch that holds the buffer has been replayed on that link, and for at most 4 cycles more. This happens only where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition, in the same partition in every draw, and the other triangles in the other partitions in turn, keep the stated rate for every D up to 8 with P / D below two thirds. Replay goes on from one batch into the next on a link without an idle cycle when both of these hold:
+
+* the next batch was closed at least 10 cycles before the cycle in which the first primitive of the current batch's last bin is valid
+* when the first triangle for that partition of the current batch was issued, and again when that of the next batch was issued, the last word on that link of every batch older than the one before it had already been taken
+
+The one before a batch is the previous batch with a primitive on that link. Close decisions and issue cycles are those of section Rate and close decision. Idle cycles at any other batch boundary are two-buffer cost.
 
 Raster links
 ------------
@@ -242,7 +247,7 @@ Order on a link: batches in sequence order, within a batch the bins in ascending
 AXI4-Lite register port
 -----------------------
 
-The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready`` and ``s_axi_wready`` together, and accepts no further write until the response has been taken. It accepts one read at a time in the same way. The response is valid from the cycle after acceptance. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
+The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready`` and ``s_axi_wready`` together, and accepts no further write until the response has been taken. It accepts one read at a time in the same way. The readies rise in the AXI cycle after the slave sees both valids, or ``s_axi_arvalid`` for a read. The response is valid from the cycle after acceptance. Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -314,7 +319,7 @@ The register port runs on ``axi_clk``. It accepts one write when both ``s_axi_aw
      - 0
      - primitives taken on raster link N (N = 0 to 7)
 
-``STATUS`` follows the core's state with a delay of at most two core cycles. ``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap.
+``STATUS`` follows the core's state with a delay of at most two core cycles. ``STATUS.idle`` is high when the top's pipeline is empty, the open batch holds no stored triangle, and every partition is idle. ``STATUS.batch open`` is high when the open batch holds a stored triangle. 32-bit counters wrap. A read accepted at the rising edge that ends core cycle R returns the value that the register holds in cycle R.
 
 Writes to ``BIN_BUDGET`` use ``s_axi_wstrb``. A write to ``COMMAND`` gives ``FLUSH`` when ``s_axi_wstrb[0]`` and ``s_axi_wdata[0]`` are both 1, and ``CLEAR`` when ``s_axi_wstrb[1]`` and ``s_axi_wdata[8]`` are both 1. Both act when one write gives both. Every other bit of ``COMMAND`` is ignored, and release 1.0 ignores bit 8 as well. A write to a read-only register, and an access to any offset not listed, is answered with SLVERR and has no effect; a read of it returns 0. Every other access is answered with OKAY.
 
@@ -364,7 +369,7 @@ Resets
 
 Both resets are synchronous and active low. Each is taken through a pipeline of flip-flops in its own domain, so the logic leaves reset up to three cycles of its clock after the reset input is released. No port accepts a transfer while the logic behind it is in reset: ``geom_ready`` is low during a core reset, the AXI ready outputs are low during an AXI reset, and every ``rastN_valid`` is low during a core reset.
 
-A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers. A write to ``COMMAND`` is refused with SLVERR, and neither ``FLUSH`` nor ``CLEAR`` acts. The registers of the ``clk`` domain read as 0.
+A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers. A write to ``COMMAND`` is refused with SLVERR, and neither ``FLUSH`` nor ``CLEAR`` acts. A ``COMMAND`` write accepted within three core cycles after ``rst_n`` falls or rises may be answered either way. One answered OKAY acts, and one answered SLVERR has no effect. The registers of the ``clk`` domain read as 0.
 
 An AXI reset alone returns ``BIN_BUDGET`` to 0 (taken by the core at its next batch start) and ``COVERAGE_HI`` to 0, and drops the transaction in flight without a response. Binning and replay go on.
 
@@ -388,6 +393,8 @@ Requests that meet
      - no further close
    * - ``COMMAND.FLUSH`` during a core reset
      - SLVERR, no close
+   * - a ``COMMAND`` write accepted within three core cycles after ``rst_n`` falls or rises
+     - OKAY and the command acts, or SLVERR and it has no effect
    * - ``new_state`` and ``flush`` on one triangle
      - the batch closes before it, and the new batch closes after it
    * - ``new_state`` or ``flush`` on a culled triangle

@@ -67,8 +67,8 @@ Replay order
 Each partition replays a closed batch in ascending local bin order, which is
 ascending global bin order on its link, and within a bin in ascending index.
 It sends one primitive a cycle while the link is ready, with no idle cycle
-between the nonempty bins of a batch, and none across a batch boundary when
-the next batch was closed before the last bin of the current one started.
+between the nonempty bins of a batch. Across a batch boundary it sends none
+under the condition in the interface document, section Two-buffer cost.
 
 Turnaround
 ~~~~~~~~~~
@@ -654,18 +654,15 @@ FIGURE line                 meaning
 ``binning_bound_cycles``    the stated rate for the same stream, the sum of max(1, K)
 ``replay_idle_cycles``      cycles without a primitive between two nonempty bins on any
                             link with ready high, within a batch, and across a batch
-                            boundary when the next batch was closed before the last bin
-                            started
+                            boundary that meets the condition of the interface
+                            document, section Two-buffer cost
 ``turnaround_cycles``       the largest count of cycles from a close decision to that
                             batch's first primitive, over links and closes without
                             contention
 ==========================  ==============================================================
 
-A batch counts as closed before the last bin started when its close
-decision lies at least the stated turnaround of 10 cycles before the cycle in
-which the first primitive of the previous batch's last nonempty bin is valid
-on that link. Idle cycles after a later close are the two-buffer cost and are
-not counted.
+Idle cycles at other batch boundaries are the two-buffer cost and are not
+counted.
 
 The targets are ``binning_cycles`` no greater than ``binning_bound_cycles``,
 ``replay_idle_cycles`` of 0 and ``turnaround_cycles`` of 16 or less.

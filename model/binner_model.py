@@ -21,7 +21,7 @@ BUDGET_MASK = (1 << 17) - 1
 COVERAGE_MASK = (1 << 48) - 1
 COUNTER_MASK = (1 << 32) - 1
 
-# cycles from acceptance to issue, and the two-buffer cost a batch
+# cycles from acceptance to issue, and the cases' two-buffer allowance a batch
 ISSUE_LATENCY = 5
 TWO_BUFFER_COST = 12
 TURNAROUND_DESIGN = 10
@@ -334,8 +334,9 @@ def run(stream, budget=0, binmap=DEFAULT_MAP, accepted=None):
     for p in range(PARTITIONS):
         counters[f"PRIMITIVE_COUNT_{p}"] = len(links[p]) & COUNTER_MASK
 
-    # a batch costs at most 12 cycles of two-buffer stall, so the upper bound
-    # holds for any stream and is tight only where one partition takes all
+    # 12 cycles of two-buffer stall a batch bounds one_partition and
+    # new_state8, not every stream. A batch that finds no room can wait for a
+    # whole replay of the batch that holds the buffer.
     bound = sum(t.slot_cycles for t in triangles)
     upper = bound + TWO_BUFFER_COST * max(0, len(batches) - 1)
     issue = issue_cycles(triangles, accepted)

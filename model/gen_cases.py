@@ -29,8 +29,9 @@ a comment:
                     1      BIN_BUDGET to program before the stream
                     2-9    expected word count on links 0 to 7
                     10     binning_bound_cycles, sum of max(1, K)
-                    11     upper bound of binning_cycles, two-buffer cost
-                           of 12 cycles for every closed batch after the first
+                    11     the stated rate and 12 cycles for every closed
+                           batch after the first, the bound of binning_cycles
+                           in one_partition and new_state8
                     12     batches closed (BATCH_COUNT)
                     13     TRIANGLE_COUNT
                     14     CULLED_COUNT
