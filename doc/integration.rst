@@ -975,7 +975,9 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and synchronous to ``clk`` and
 ``axi_clk``. Each is taken through a pipeline of flip-flops in its own
 domain, and the logic leaves reset up to three cycles of its clock after the
-pin is released. No port accepts a transfer before then.
+pin is released. From the first edge that samples a reset pin low until
+then, neither the geometry stream (core reset) nor the AXI port (AXI reset)
+accepts a transfer, so none is taken that the reset then drops.
 
 At power-up both resets must be asserted together with both clocks running,
 for at least 8 cycles of ``axi_clk``, and released together at a common

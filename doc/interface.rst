@@ -367,7 +367,7 @@ A counter read accepted at a later AXI edge than the ``CLEAR`` write, which incl
 Resets
 ------
 
-Both resets are synchronous and active low. Each is taken through a pipeline of flip-flops in its own domain, so the logic leaves reset up to three cycles of its clock after the reset input is released. No port accepts a transfer while the logic behind it is in reset: ``geom_ready`` is low during a core reset, the AXI ready outputs are low during an AXI reset, and every ``rastN_valid`` is low during a core reset.
+Both resets are synchronous and active low. Each is taken through a pipeline of flip-flops in its own domain, so the logic leaves reset up to three cycles of its clock after the reset input is released. A reset of any width from one cycle acts as this section describes. ``geom_ready`` is low from the first rising edge that samples ``rst_n`` low until the core logic has left reset, and the AXI ready outputs are low in the same way for ``axi_rst_n``, so no port takes a transfer after its reset input was sampled low that the reset then drops. Every ``rastN_valid`` is low from the second rising edge after the one that samples ``rst_n`` low until the core logic has left reset.
 
 A core reset alone clears all binning and replay state, the batch sequence and the counters, and drops every word in flight on the geometry stream and the raster links. The configuration in ``BIN_BUDGET`` is kept. While the core reset lasts the AXI port still answers. A write to ``COMMAND`` is refused with SLVERR, and neither ``FLUSH`` nor ``CLEAR`` acts. A ``COMMAND`` write accepted within three core cycles after ``rst_n`` falls or rises may be answered either way. One answered OKAY acts, and one answered SLVERR has no effect. The registers of the ``clk`` domain read as 0.
 

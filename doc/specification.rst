@@ -113,18 +113,25 @@ Resets
 
 Each clock domain has its own synchronous reset, taken through a pipeline of
 flip-flops in that domain, and the logic leaves reset up to three cycles after
-the input is released. What a reset of each domain alone does at the ports is
-given in the interface document, section Resets. Inside the design a core
-reset clears the top's pipeline, the batch sequence, the credit counters, the
-counters and, in every partition, the input FIFO, the buffer states, the
-slice flags and every valid bit of the replay pipeline. The mask and record
-macros are not cleared, because the slice flags hide their contents. The
-configuration registers on ``axi_clk`` keep their values. Each command
-(``FLUSH``, and in release 1.1 ``CLEAR``) has a toggle and a core copy, which
-follow each other during a reset of either side, so a reset of one domain
-alone neither fires nor loses a command. Commands written during a core reset
-are refused, and a clear then has nothing to do, because the counters are in
-reset.
+the input is released. A reset of any width from one cycle acts as described.
+What a reset of each domain alone does at the ports is given in the interface
+document, section Resets. The ready flip-flops of ``geom_ready`` and of the
+AXI readies are held in reset by the reset input itself and by both pipeline
+stages, from the first edge that samples the input low until the logic's last
+reset edge, so no port takes a transfer that the reset then drops. A
+partition's input register takes no spine word in a cycle in which its reset
+pin or its local reset is active, because the top takes the reset one cycle
+after a partition's pin and still drives a spine word from before the reset in
+that cycle. Inside the design a core reset clears the top's pipeline, the
+batch sequence, the credit counters, the counters and, in every partition, the
+input FIFO, the buffer states, the slice flags and every valid bit of the
+replay pipeline. The mask and record macros are not cleared, because the slice
+flags hide their contents. The configuration registers on ``axi_clk`` keep
+their values. Each command (``FLUSH``, and in release 1.1 ``CLEAR``) has a
+toggle and a core copy, which follow each other during a reset of either side,
+so a reset of one domain alone neither fires nor loses a command. Commands
+written during a core reset are refused, and a clear then has nothing to do,
+because the counters are in reset.
 
 Units
 -----
