@@ -133,7 +133,7 @@ counterexamples:
 SIGNOFF := signoff
 CI_DIR := $(BUILD)/ci
 CI_CORES := 8
-CI_STEPS := ci-model ci-model-eco ci-function-eco ci-bench-probes ci-place-partition \
+CI_STEPS := ci-model ci-model-eco ci-function-top ci-bench-probes ci-place-partition \
 	ci-check-partition ci-equiv-partition ci-early-partition ci-early-top ci-early-grade-partition ci-early-grade-top \
 	ci-sram-clock
 
@@ -154,18 +154,17 @@ ci-model:
 	python3 model/binner_model.py --check
 	python3 model/gen_cases.py --verify
 
-# Every bench run of the base top is the first part of a release 1.1 run,
-# so CI judges the top's function on release 1.1 (ci-function-eco) and
-# keeps this step for a run by hand.
-ci-function-top:
+# the top's function on release 1.1's sources, whose bench runs every
+# test of the base bench first
+ci-function-top: eco-src
 	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
 ci-bench-probes: bench-probes
 
 # The partition's own function run (lock, design and bench) runs in make
 # signoff's partition sign-off, outside CI, to keep CI near its 20 minutes.
-# Its bench is the top's, with the partition's RTL among the top's, which
-# CI runs in ci-function-eco.
+# Its bench is the base top's, whose tests open the bench of release 1.1's
+# sources that CI runs in ci-function-top, with the same partition RTL.
 function-partition:
 	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/function/binner_partition
 
@@ -179,8 +178,8 @@ ci-equiv-partition: place-partition
 ci-early-partition: place-partition
 	$(SIGNOFF) run signoff/binner_partition.toml --early $(BUILD)/partition/2_place.def -j $(CI_CORES) --out $(CI_DIR)/binner_partition-early
 
-ci-early-top: synth-top
-	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/synth/binner/synth.v -j $(CI_CORES) --out $(CI_DIR)/binner-early
+ci-early-top: eco-synth
+	$(SIGNOFF) run signoff/binner.toml --early $(BUILD)/eco/counter_clear/synth/synth.v -j $(CI_CORES) --out $(CI_DIR)/binner-early
 
 # the 900 MHz grade: its partition placed in the grade's folder, and its top
 # from the synthesis of release 1.1's sources at the grade's clocks
@@ -196,9 +195,9 @@ ci-early-grade-top: eco-synth-900
 
 # whole build and sign-off, outside CI
 # Release 1.5 carries the short reset repair into every configuration: the
-# partition and the base top from RTL, the counter clear of release 1.1 on
-# the routed top, and the 900 MHz grade's partition and top, whose face is
-# release 1.1's. The run goes in phases, and the lanes of a phase go side by
+# partition and the top at 850 MHz and the 900 MHz grade's partition and
+# top, each laid out from RTL, both tops from release 1.1's sources with the
+# face of release 1.1. The run goes in phases, and the lanes of a phase go side by
 # side, each a list of targets joined by '+' and each with an equal share of
 # SIGNOFF_CORES. The 850 MHz lanes build in build/ and the grade's in its own
 # folder, so no two lanes share a stage. A top's run needs its partition's
@@ -212,13 +211,13 @@ ifneq ($(filter-out 1.5,$(RELEASE)),)
 $(error RELEASE=$(RELEASE): this commit builds release 1.5; release 1.0 is built from commit 4c75537, release 1.1 from eb61b4a, 1.2 from c307360, 1.3 from ebe0e9a and 1.4 from 805d19b)
 endif
 SIGNOFF_PHASES := layout partitions tops checks handoff
-SIGNOFF_LANES_layout := final-partition+final-top+final-eco final-partition-900+final-top-900
+SIGNOFF_LANES_layout := final-partition+final-top final-partition-900+final-top-900
 SIGNOFF_LANES_partitions := signoff-partition signoff-partition-900
-SIGNOFF_LANES_tops := signoff-top signoff-eco signoff-top-900
-SIGNOFF_LANES_checks := checks-final+checks-eco checks-final-900
-SIGNOFF_LANES_handoff := handoff+handoff-eco handoff-900
+SIGNOFF_LANES_tops := signoff-top signoff-top-900
+SIGNOFF_LANES_checks := checks-final checks-final-900
+SIGNOFF_LANES_handoff := handoff handoff-900
 
-.PHONY: signoff signoff-partition signoff-top signoff-eco signoff-grade handoff
+.PHONY: signoff signoff-partition signoff-top signoff-grade handoff
 
 signoff:
 	@mkdir -p $(BUILD)/logs; \
@@ -240,7 +239,7 @@ signoff:
 		for lane in $$lanes; do cat $(BUILD)/logs/lane-$$lane.txt; done; \
 	done 2>&1 | tee $(BUILD)/logs/signoff-steps.txt; \
 	passed=$$(grep -c '^pass ' $(BUILD)/logs/signoff-steps.txt); failed=$$(grep -c '^FAIL ' $(BUILD)/logs/signoff-steps.txt); \
-	for log in signoff-partition signoff-partition-900 signoff-top signoff-eco signoff-top-900; do \
+	for log in signoff-partition signoff-partition-900 signoff-top signoff-top-900; do \
 		echo "$$log: $$(tail -n 1 $(BUILD)/logs/$$log.log 2>/dev/null)"; done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -248,7 +247,7 @@ signoff:
 signoff-partition:
 	$(SIGNOFF) run signoff/binner_partition$(G).toml -j $(SIGNOFF_CORES)
 
-signoff-top:
+signoff-top: eco-src
 	$(SIGNOFF) run signoff/binner$(G).toml $(if $(G),--release) -j $(SIGNOFF_CORES)
 
 # the grade's partition and then its top, whose power and levels read the
@@ -257,8 +256,10 @@ signoff-grade: eco-src-900
 	$(MAKE) --no-print-directory signoff-partition-900
 	$(MAKE) --no-print-directory signoff-top-900
 
-checks-final:
-	$(MAKE) --no-print-directory checks CHECKS_STAGE=final
+# The four-state reset check reads release 1.1's sources, as the top's
+# netlist does.
+checks-final: eco-src
+	$(MAKE) --no-print-directory checks CHECKS_STAGE=final 'CHECK_RTL_FILES=$$(ECO_RTL_FILES)'
 
 # the exit criteria's tables, from the build of a whole sign-off run
 .PHONY: exit-report

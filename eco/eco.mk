@@ -1,4 +1,8 @@
 # release 1.1: the counter clear, added to the routed top of release 1.0
+# The patched sources (eco-src) and their synthesis are the tops' sources
+# since release 1.5. The change on the routed top and its sign-off, checks
+# and hand-off are outside make signoff and CI since then, and are built at
+# commit 805d19b with make signoff RELEASE=1.1 and make handoff-eco.
 
 ECO_NAME := counter_clear
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
@@ -141,8 +145,8 @@ ci-function-eco: eco-src
 # release 1.0 write sets.
 ECO_GATE_NETLISTS = $(ECO_RUN)/layout/final.v $(PARTITION_RUN)/layout/final.v
 ECO_RELEASE_BENCH = $(CHECK_GATE_MODELS) $(ECO_GATE_NETLISTS) tb/binner_tb_pkg.sv tb/binner_tb_stimulus_pkg.sv tb/binner_tb.sv
-ECO_RELEASE_RUNS ?= $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/binner.json"))["bench"]["plusargs"]))' | tr ' ' '@')
-ECO_PERIOD = $$(python3 -c 'import json; print(json.load(open("designs/binner.json"))["clocks"][0]["period_ns"])')
+ECO_RELEASE_RUNS ?= $(shell python3 -c 'import json; print("\n".join(json.load(open("designs/binner_partition.json"))["bench"]["plusargs"]))' | tr ' ' '@')
+ECO_PERIOD = $$(python3 -c 'import json; print(json.load(open("designs/binner_partition.json"))["clocks"][0]["period_ns"])')
 
 # $(call gate_bench,name,files,runs)
 # The bench is built once on the netlists, and each run starts from random

@@ -1,10 +1,12 @@
-# locked limits, and the bump points that the top's grid writes
+# the top at 850 MHz, laid out since release 1.5 from the synthesis of
+# release 1.1's sources; locked limits, and the bump points that the top's
+# grid writes
 include = ["signoff/binner.limits.toml", "signoff/binner_bumps.toml"]
 design = "designs/binner.json"
 patience = 4
 
 [files]
-synth = "build/synth/binner/synth.v"
+synth = "build/eco/counter_clear/synth/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 

@@ -13,10 +13,11 @@ def = "build/grade_900/top/final.def"
 gds = "build/grade_900/top/final.gds"
 
 # The grade replaces release 1.1 in the chip, so its face is release 1.1's:
-# the same outline, ports, pins and pin order. Everything inside is laid out
-# anew, so placement, netlist, logic, clock trees and layers are not kept.
+# the same outline, ports, pins and pin order, which the 850 MHz top of the
+# same build keeps. Everything inside is laid out anew, so placement,
+# netlist, logic, clock trees and layers are not kept.
 [frozen]
-start = "build/eco/counter_clear/layout/final.def"
+start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

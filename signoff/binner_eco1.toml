@@ -1,5 +1,8 @@
 # release 1.1: the counter clear, made by an ECO on the routed top of
-# release 1.0, judged against the same locked limits and bump points
+# release 1.0, judged against the same locked limits and bump points. Since
+# release 1.5 the top is laid out from release 1.1's sources and this
+# configuration is outside make signoff and CI. It is built and signed off
+# at commit 805d19b with make signoff RELEASE=1.1.
 include = ["signoff/binner.limits.toml", "signoff/binner_bumps.toml"]
 name = "binner-eco1"
 design = "designs/binner_eco1.json"
