@@ -14,10 +14,15 @@ BUILD := build
 # are built.
 GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
-# The grade's function is release 1.1's sources with the grade's patches
-# (grade/*/*.patch, release 1.3's SRAM clock gating), applied after the
-# counter clear's in the grade's copy of the sources.
+# rtl/ and tb/ keep release 1.0's content. Every later change is a patch
+# that make applies to a copy of the sources in $(BUILD)/eco/counter_clear/src:
+# the counter clear of release 1.1, the short reset repair of release 1.5
+# (eco/short_reset), and in the grade's copy the grade's patches
+# (grade/*/*.patch, release 1.3's SRAM clock gating). Every level is
+# synthesized from that copy.
 GRADE_PATCHES := $(sort $(wildcard grade/*/*.patch))
+SOURCE_PATCHES := $(sort $(wildcard eco/counter_clear/*.patch)) $(sort $(wildcard eco/short_reset/*.patch)) \
+	$(if $(GRADE),$(GRADE_PATCHES))
 GRADE_SRC = $(BUILD)/eco/counter_clear/src
 SYNTH_GRADE := $(G)
 KIT_DIR := $(BUILD)/kit
@@ -63,23 +68,15 @@ SYNTH_INPUTS := $(RTL) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT) tools/tools
 synth-partition: $(SYNTH_DIR)/binner_partition/synth.v
 synth-top: $(SYNTH_DIR)/binner/synth.v
 
-ifeq ($(GRADE),)
-$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner_partition,OUT)) | $(KIT_DIR)/kit.mk
-	mkdir -p $(@D)
-	$(call SYNTH_RUN,binner_partition,$(@D))
-	@cat $(@D)/cells.txt
-else
-# The grade's partition is synthesized in the grade's copy of the sources
-# (make eco-src), which holds its SRAM clock gating (release 1.3), and sees
-# the project's constraints, tools and build through links.
-$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS) $(GRADE_PATCHES),$(call SYNTH_RUN,binner_partition,OUT)) \
+# The partition is synthesized in the copy of the sources (make eco-src),
+# which sees the project's constraints, tools and build through links.
+$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS) $(SOURCE_PATCHES),$(call SYNTH_RUN,binner_partition,OUT)) \
 		| $(KIT_DIR)/kit.mk $(BUILD)/eco/counter_clear/src/applied.txt
 	mkdir -p $(@D)
 	@for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(GRADE_SRC)/$$link; done
 	@ln -sfn $(abspath $(BUILD)) $(GRADE_SRC)/build
 	cd $(GRADE_SRC) && $(call SYNTH_RUN,binner_partition,$(abspath $(@D)))
 	@cat $(@D)/cells.txt
-endif
 
 $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH_RUN,binner,OUT,binner_partition)) | $(KIT_DIR)/kit.mk
 	mkdir -p $(@D)
@@ -87,6 +84,11 @@ $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH
 	@cat $(@D)/cells.txt
 
 # equivalence
+# The partition's netlist is proved against the copy of the sources that
+# it was synthesized from.
+EQUIV_RTL = $(addprefix $(GRADE_SRC)/,$(RTL))
+EQUIV_PATCHES := $(SOURCE_PATCHES)
+EQUIV_SOURCES := $(GRADE_SRC)/applied.txt
 include tools/equiv.mk
 
 # layout
@@ -159,13 +161,16 @@ ci-model:
 ci-function-top: eco-src
 	$(SIGNOFF) run signoff/binner.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/binner-function
 
-ci-bench-probes: bench-probes
+# the top's sign-off list on release 1.5's sources, in place of the base
+# bench's files that the locked bench rules name
+ci-bench-probes: eco-src
+	$(MAKE) --no-print-directory bench-probes 'BENCH_FILES=$$(addprefix $$(ECO_SRC)/,$$(shell cat tb/bench.f))'
 
 # The partition's own function run (lock, design and bench) runs in make
 # signoff's partition sign-off, outside CI, to keep CI near its 20 minutes.
 # Its bench is the base top's, whose tests open the bench of release 1.1's
 # sources that CI runs in ci-function-top, with the same partition RTL.
-function-partition:
+function-partition: eco-src
 	$(SIGNOFF) run signoff/binner_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/function/binner_partition
 
 ci-place-partition: place-partition
@@ -244,7 +249,7 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff-partition:
+signoff-partition: eco-src
 	$(SIGNOFF) run signoff/binner_partition$(G).toml -j $(SIGNOFF_CORES)
 
 signoff-top: eco-src

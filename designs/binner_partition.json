@@ -1,22 +1,22 @@
 {
   "top": "binner_partition",
   "files": [
-    "rtl/binner_pkg.sv",
-    "rtl/bin_cover.sv",
-    "rtl/bin_input.sv",
-    "rtl/bin_number.sv",
-    "rtl/bin_writer.sv",
-    "rtl/binner_partition.sv",
-    "rtl/clock_gate.sv",
-    "rtl/first_set.sv",
-    "rtl/link_out.sv",
-    "rtl/mask_pick.sv",
-    "rtl/mask_queue.sv",
-    "rtl/replay.sv",
-    "rtl/slice_flags.sv",
-    "rtl/sram_mask.sv",
-    "rtl/sram_record.sv",
-    "rtl/swap_control.sv"
+    "build/eco/counter_clear/src/rtl/binner_pkg.sv",
+    "build/eco/counter_clear/src/rtl/bin_cover.sv",
+    "build/eco/counter_clear/src/rtl/bin_input.sv",
+    "build/eco/counter_clear/src/rtl/bin_number.sv",
+    "build/eco/counter_clear/src/rtl/bin_writer.sv",
+    "build/eco/counter_clear/src/rtl/binner_partition.sv",
+    "build/eco/counter_clear/src/rtl/clock_gate.sv",
+    "build/eco/counter_clear/src/rtl/first_set.sv",
+    "build/eco/counter_clear/src/rtl/link_out.sv",
+    "build/eco/counter_clear/src/rtl/mask_pick.sv",
+    "build/eco/counter_clear/src/rtl/mask_queue.sv",
+    "build/eco/counter_clear/src/rtl/replay.sv",
+    "build/eco/counter_clear/src/rtl/slice_flags.sv",
+    "build/eco/counter_clear/src/rtl/sram_mask.sv",
+    "build/eco/counter_clear/src/rtl/sram_record.sv",
+    "build/eco/counter_clear/src/rtl/swap_control.sv"
   ],
   "clocks": [
     {
@@ -33,17 +33,17 @@
   "bench": {
     "top": "binner_tb",
     "files": [
-      "rtl/axi_regs.sv",
-      "rtl/batch_control.sv",
-      "rtl/bbox.sv",
-      "rtl/binner.sv",
-      "rtl/broadcast.sv",
-      "rtl/coverage.sv",
-      "rtl/geom_input.sv",
-      "rtl/reset_pipe.sv",
-      "tb/binner_tb_pkg.sv",
-      "tb/binner_tb_stimulus_pkg.sv",
-      "tb/binner_tb.sv"
+      "build/eco/counter_clear/src/rtl/axi_regs.sv",
+      "build/eco/counter_clear/src/rtl/batch_control.sv",
+      "build/eco/counter_clear/src/rtl/bbox.sv",
+      "build/eco/counter_clear/src/rtl/binner.sv",
+      "build/eco/counter_clear/src/rtl/broadcast.sv",
+      "build/eco/counter_clear/src/rtl/coverage.sv",
+      "build/eco/counter_clear/src/rtl/geom_input.sv",
+      "build/eco/counter_clear/src/rtl/reset_pipe.sv",
+      "build/eco/counter_clear/src/tb/binner_tb_pkg.sv",
+      "build/eco/counter_clear/src/tb/binner_tb_stimulus_pkg.sv",
+      "build/eco/counter_clear/src/tb/binner_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -54,16 +54,16 @@
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
-      "+test=one_partition",
+      "+test=one_partition,clear_carry",
       "+test=ready_drops +seed=1",
       "+test=ready_drops +seed=2",
       "+test=close_coverage +seed=1",
       "+test=new_state8,short_batches +seed=1",
-      "+test=single_bins +seed=1",
-      "+test=appends,core_reset,append_walk +seed=1",
-      "+test=axi_reset +seed=1",
-      "+test=registers +seed=1",
-      "+test=screen_edges +seed=1",
+      "+test=single_bins,core_reset_counts,stale_count_reset +seed=1",
+      "+test=appends,core_reset,append_walk,short_core_reset,short_reset_ready +seed=1",
+      "+test=axi_reset,clear_resets,reset_first_access,short_axi_reset +seed=1",
+      "+test=registers,clear_traffic,flush_clear,clear_read +seed=1",
+      "+test=screen_edges,clear_edges +seed=1",
       "+test=close_causes,close_behind_queue,empty_partition_close,hold_close +seed=1"
     ]
   },
@@ -79,7 +79,7 @@
   },
   "inc": [],
   "spec": "doc/specification.rst",
-  "model": "model/binner_model.py",
+  "model": "build/eco/counter_clear/src/model/binner_model.py",
   "platform": "asap7",
   "goal": {
     "figure": null,

@@ -60,8 +60,8 @@
       "+test=close_coverage +seed=1",
       "+test=new_state8,short_batches +seed=1",
       "+test=single_bins,core_reset_counts,stale_count_reset +seed=1",
-      "+test=appends,core_reset,append_walk +seed=1",
-      "+test=axi_reset,clear_resets,reset_first_access +seed=1",
+      "+test=appends,core_reset,append_walk,short_core_reset,short_reset_ready +seed=1",
+      "+test=axi_reset,clear_resets,reset_first_access,short_axi_reset +seed=1",
       "+test=registers,clear_traffic,flush_clear,clear_read +seed=1",
       "+test=screen_edges,clear_edges +seed=1",
       "+test=close_causes,close_behind_queue,empty_partition_close,hold_close +seed=1"

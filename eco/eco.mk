@@ -1,22 +1,22 @@
 # release 1.1: the counter clear, added to the routed top of release 1.0
-# The patched sources (eco-src) and their synthesis are the tops' sources
-# since release 1.5. The change on the routed top and its sign-off, checks
-# and hand-off are outside make signoff and CI since then, and are built at
-# commit 805d19b with make signoff RELEASE=1.1 and make handoff-eco.
+# Since release 1.5 the patched copy (eco-src) holds the sources of every
+# level, and the change on the routed top with its sign-off, checks and
+# hand-off is outside make signoff and CI. It is built at commit 805d19b
+# with make signoff RELEASE=1.1 and make handoff-eco.
 
 ECO_NAME := counter_clear
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-# In the grade's build (GRADE set) the grade's patches follow, so that the
-# copy holds the grade's function: the sources of release 1.3.
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch)) $(if $(GRADE),$(GRADE_PATCHES))
+# every patch in order (SOURCE_PATCHES), so that the copy holds release
+# 1.5's sources, and in the grade's build (GRADE set) the grade's
+ECO_PATCHES := $(SOURCE_PATCHES)
 ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null)
 ECO_BASE_FILES := $(RTL) $(wildcard tb/*.* tb/models/* model/*.py model/murphi/*.* tests/cases/*)
 
 .PHONY: eco-src
 
 # patched sources
-# rtl/ and tb/ stay at their release 1.0 content, so the change lives as
+# rtl/ and tb/ stay at their release 1.0 content, so the changes live as
 # patches applied to a copy.
 eco-src: $(ECO_SRC)/applied.txt
 
