@@ -4,14 +4,15 @@
 EQUIV_NETLIST ?= $(SYNTH_DIR)/binner_partition/synth.v
 EQUIV_STAGES ?= $(SYNTH_DIR)/binner_partition/stages
 EQUIV_DIR ?= $(SYNTH_DIR)/binner_partition/equiv
-EQUIV_STAMP := $(call stamp,equiv-partition,$(RTL) $(wildcard tools/eqcheck/*) tools/tools.mk $(KIT_STAMP),$(EQUIV_NETLIST))
+EQUIV_RTL ?= $(RTL)
+EQUIV_STAMP := $(call stamp,equiv-partition,$(RTL) $(EQUIV_PATCHES) $(wildcard tools/eqcheck/*) tools/tools.mk $(KIT_STAMP),$(EQUIV_NETLIST) $(EQUIV_RTL))
 
-equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP)
+equiv-partition: $(EQUIV_NETLIST) $(EQUIV_STAMP) $(EQUIV_SOURCES)
 	@hash=$$(cat $(EQUIV_NETLIST) $(EQUIV_STAMP) | sha256sum | cut -c1-64); \
 	if [ -f $(EQUIV_DIR)/passed ] && [ "$$(cat $(EQUIV_DIR)/passed)" = "$$hash" ]; then \
 		echo "equivalence of $(EQUIV_NETLIST): unchanged since its last pass"; exit 0; fi; \
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
-	$(call EQUIV_REF,binner_partition,$(RTL),$(call kit_list,SLOW_LIBS) $(call kit_list,MACRO_LIBS),$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/ref.log 2>&1 && \
+	$(call EQUIV_REF,binner_partition,$(EQUIV_RTL),$(call kit_list,SLOW_LIBS) $(call kit_list,MACRO_LIBS),$(EQUIV_DIR)/in/ref.v) > $(EQUIV_DIR)/ref.log 2>&1 && \
 	$(call EQUIV_PREPARE,binner_partition,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(call kit_list,SLOW_LIBS) $(call kit_list,MACRO_LIBS)) && \
 	start=$$(date +%s) && \
 	if ( $(call EQUIV_RUN,$$(realpath $(EQUIV_DIR))) ); then \
