@@ -202,12 +202,13 @@ A close is without contention when replay of every earlier batch has finished on
 Two-buffer cost
 ~~~~~~~~~~~~~~~
 
-A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. Binning can then wait until the batch that holds the buffer has been replayed on that link, and for at most 4 cycles more. This happens only where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition, in the same partition in every draw, and the other triangles in the other partitions in turn, keep the stated rate for every D up to 8 with P / D below two thirds. Replay goes on from one batch into the next on a link without an idle cycle when both of these hold:
+A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. Binning can then wait until the batch that holds the buffer has been replayed on that link, and for at most 4 cycles more. This happens only where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition, in the same partition in every draw, and the other triangles in the other partitions in turn, keep the stated rate for every D up to 8 with P / D below two thirds. Replay goes on from one batch into the next on a link without an idle cycle when all of these hold:
 
 * the next batch was closed at least 10 cycles before the cycle in which the first primitive of the current batch's last bin is valid
 * when the first triangle for that partition of the current batch was issued, and again when that of the next batch was issued, the last word on that link of every batch older than the one before it had already been taken
+* no triangle was still waiting at the geometry port in or after the cycle by which it is accepted, from the issue of the first triangle for that partition of the batch before the current one (or from the core reset, if there is none) until the first primitive of the next batch is valid
 
-The one before a batch is the previous batch with a primitive on that link. Close decisions and issue cycles are those of section Rate and close decision. Idle cycles at any other batch boundary are two-buffer cost.
+The one before a batch is the previous batch with a primitive on that link. Close decisions, issue cycles and the cycle by which a triangle is accepted are those of section Rate and close decision. A triangle that waits longer shows that a partition has run out of input credits, and the issue cycles given there then no longer hold. Idle cycles at any other batch boundary are two-buffer cost.
 
 Raster links
 ------------
