@@ -17,11 +17,12 @@ G := $(if $(GRADE),_$(GRADE))
 # rtl/ and tb/ keep release 1.0's content. Every later change is a patch
 # that make applies to a copy of the sources in $(BUILD)/eco/counter_clear/src:
 # the counter clear of release 1.1, the short reset repair of release 1.5
-# (eco/short_reset), and in the grade's copy the grade's patches
+# (eco/short_reset), the bench's count of replay idle cycles at batch
+# boundaries (eco/replay_seams), and in the grade's copy the grade's patches
 # (grade/*/*.patch, release 1.3's SRAM clock gating). Every level is
 # synthesized from that copy.
 GRADE_PATCHES := $(sort $(wildcard grade/*/*.patch))
-SOURCE_PATCHES := $(sort $(wildcard eco/counter_clear/*.patch)) $(sort $(wildcard eco/short_reset/*.patch)) \
+SOURCE_PATCHES := $(foreach change,counter_clear short_reset replay_seams,$(sort $(wildcard eco/$(change)/*.patch))) \
 	$(if $(GRADE),$(GRADE_PATCHES))
 GRADE_SRC = $(BUILD)/eco/counter_clear/src
 SYNTH_GRADE := $(G)
