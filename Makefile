@@ -24,6 +24,7 @@ G := $(if $(GRADE),_$(GRADE))
 GRADE_PATCHES := $(sort $(wildcard grade/*/*.patch))
 SOURCE_PATCHES := $(foreach change,counter_clear short_reset replay_seams,$(sort $(wildcard eco/$(change)/*.patch))) \
 	$(if $(GRADE),$(GRADE_PATCHES))
+SOURCE_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(SOURCE_PATCHES) /dev/null)
 GRADE_SRC = $(BUILD)/eco/counter_clear/src
 SYNTH_GRADE := $(G)
 KIT_DIR := $(BUILD)/kit
@@ -71,7 +72,7 @@ synth-top: $(SYNTH_DIR)/binner/synth.v
 
 # The partition is synthesized in the copy of the sources (make eco-src),
 # which sees the project's constraints, tools and build through links.
-$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS) $(SOURCE_PATCHES),$(call SYNTH_RUN,binner_partition,OUT)) \
+$(SYNTH_DIR)/binner_partition/synth.v: $(call stamp,synth-partition,$(SYNTH_INPUTS) $(SOURCE_RTL_PATCHES),$(call SYNTH_RUN,binner_partition,OUT)) \
 		| $(KIT_DIR)/kit.mk $(BUILD)/eco/counter_clear/src/applied.txt
 	mkdir -p $(@D)
 	@for link in constraints tools; do ln -sfn $(CURDIR)/$$link $(GRADE_SRC)/$$link; done
@@ -88,7 +89,7 @@ $(SYNTH_DIR)/binner/synth.v: $(call stamp,synth-top,$(SYNTH_INPUTS),$(call SYNTH
 # The partition's netlist is proved against the copy of the sources that
 # it was synthesized from.
 EQUIV_RTL = $(addprefix $(GRADE_SRC)/,$(RTL))
-EQUIV_PATCHES := $(SOURCE_PATCHES)
+EQUIV_PATCHES := $(SOURCE_RTL_PATCHES)
 EQUIV_SOURCES := $(GRADE_SRC)/applied.txt
 include tools/equiv.mk
 
