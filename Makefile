@@ -272,7 +272,7 @@ checks-final: eco-src
 .PHONY: exit-report
 
 exit-report:
-	python3 checks/exit_report.py --build $(BUILD) --out doc/exit-report.rst
+	python3 checks/exit_report.py --build $(BUILD) --top-synth $(BUILD)/eco/counter_clear/synth/synth.v --out doc/exit-report.rst
 
 # the 900 MHz grade's section of the same report, from the grade's build
 # folder and sign-off runs; the rest of the report is kept

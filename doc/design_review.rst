@@ -14,7 +14,10 @@ testbench. Rows E1 to E5 come from a reading of the counter clear of release
 ECO was written. The figures of E1 were counted in the routed netlist of
 release 1.0. Rows S1 to S5 come from a reading of the SRAM clock gating of
 release 1.3 against the kit's SRAM and clock gate views, the clock tree and
-the budgets, before the change was written, and row S6 is the change itself.
+the budgets, before the change was written, and row S6 is the change itself. Rows H1 to
+H3 come from a reading of the planned hold repair of release 1.4. Rows F1
+and F2 are faults of the reset path that RTL simulation of core resets of
+one and two cycles showed after release 1.4, repaired in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,13 @@ the budgets, before the change was written, and row S6 is the change itself.
      - serious
      - The hold repair was rerun first on release 1.3's clock tree database with the delay cells freed, and counted by class, cell and SRAM pin (start record). The bars are 1,500 hold cells and 3,180 um2 a partition, 1,850 um2 at the top and 13,000 hold cells in the block.
      - The run record Release 1.4: hold repair, starting point (``make hold-start``), the ``cell_area_um2`` goals of both grade configurations, and ``check-hold-cells`` of ``checks-final-900`` with its bad input.
+   * - F1
+     - ``rst_n`` low for one cycle while the top issues words on the spine. The partitions take their reset copy one stage ahead of the top, so the partition's pin is low one cycle and the top's reset the next. The partition's input valid flop was reset by the pin alone, so at the edge at which the local reset cleared the input FIFO it took the spine word that the top still drove. The word entered the new batch and its credit was returned, so the top counted nine credits for the eight-entry FIFO, and once the link was held a ninth word overwrote the FIFO's head. ``STATUS.idle`` never read 1 again until the next reset.
+     - serious
+     - The input valid flop is cleared by the pin and by the local reset flop, so no spine word is taken in a cycle in which either is active (patch of release 1.5, eco/short_reset).
+     - Bench run ``short_core_reset``: a one-cycle core reset with words in flight, then one link held while more than eight words go to its partition, every primitive checked and ``STATUS.idle`` read as 1. It fails without the patch.
+   * - F2
+     - ``rst_n`` low for one or two cycles on a quiet design, and a one-bin triangle with ``flush`` presented in the first or second cycle with ``rst_n`` high. The ready flops took their reset from the second stage of the pipeline, so ``geom_ready`` was still high after the release, and the reset that reached the logic one or two cycles later dropped the triangle taken. The AXI readies used the same scheme and were safe only because AXI keeps a master's valids low until an edge samples the reset high.
+     - serious
+     - The ready flops of ``geom_ready`` and of the AXI readies are held in reset by the reset input and by both pipeline stages, from the first edge that samples the input low until the logic's last reset edge (patch of release 1.5, eco/short_reset).
+     - Bench runs ``short_reset_ready`` (core resets of one, two and three cycles, a word in the first and in the second cycle after each, every word binned and replayed), which fails without the patch, and ``short_axi_reset`` (AXI resets of one to four cycles, a write at the earliest legal point, taken and read back).
