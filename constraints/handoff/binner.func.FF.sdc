@@ -20,31 +20,34 @@ set_timing_derate -late 1.0500
 set_load -pin_load 4.0000 [get_ports {geom_ready {rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast4_data[*]} rast4_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready {scan_out[*]}}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {axi_clk axi_rst_n clk {geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid scan_en {scan_in[*]}}]
 
-# axi_clk reaches u_axi_regs.coverage_hi[10]$_DFFE_PP_/CLK at 264.6 ps early and 301.2 ps late
+# axi_clk reaches u_axi_regs.clear_toggle$_SDFFE_PP0P_/CLK at 266.4 ps early and 303.3 ps late
 
-# clk reaches u_bbox.box_data[53]$_DFFE_PP_/CLK at 281.2 ps early and 321.0 ps late
+# clk reaches u_batch_control.batch_open$_SDFFE_PP0P_/CLK at 282.6 ps early and 320.5 ps late
 
 # axi_clk ports
-set_input_delay -clock axi_clk -max 1481.24 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_input_delay -clock axi_clk -min 264.55 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_output_delay -clock axi_clk -max 881.69 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
-set_output_delay -clock axi_clk -min -267.49 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_input_delay -clock axi_clk -max 1483.28 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_input_delay -clock axi_clk -min 266.38 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_output_delay -clock axi_clk -max 879.60 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_output_delay -clock axi_clk -min -269.27 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # clk ports
-set_input_delay -clock clk -max 555.96 [get_ports {scan_en {scan_in[*]}}]
-set_input_delay -clock clk -max 790.96 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
-set_input_delay -clock clk -max 850.96 [get_ports {{geom_data[*]} geom_valid rst_n}]
-set_input_delay -clock clk -min 281.24 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
-set_output_delay -clock clk -max -79.23 [get_ports {{scan_out[0]}}]
-set_output_delay -clock clk -max -73.61 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -max -63.00 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -max -57.46 [get_ports {{scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -max -46.24 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -max 172.00 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid}]
-set_output_delay -clock clk -max 177.54 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
-set_output_delay -clock clk -max 215.77 [get_ports {geom_ready}]
-set_output_delay -clock clk -min -320.96 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -309.74 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -min -304.19 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -min -293.59 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -min -287.97 [get_ports {geom_ready {scan_out[0]}}]
+set_input_delay -clock clk -max 555.46 [get_ports {scan_en {scan_in[*]}}]
+set_input_delay -clock clk -max 790.46 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
+set_input_delay -clock clk -max 850.46 [get_ports {{geom_data[*]} geom_valid rst_n}]
+set_input_delay -clock clk -min 282.57 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
+set_output_delay -clock clk -max -77.20 [get_ports {{scan_out[1]} {scan_out[2]}}]
+set_output_delay -clock clk -max -69.14 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -max -64.78 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -max -61.83 [get_ports {{scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -max -57.93 [get_ports {{scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -max -47.57 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -max 170.22 [get_ports {{rast0_data[*]} rast0_valid}]
+set_output_delay -clock clk -max 173.17 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid}]
+set_output_delay -clock clk -max 177.07 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
+set_output_delay -clock clk -max 217.80 [get_ports {geom_ready}]
+set_output_delay -clock clk -min -320.46 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -310.11 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -min -306.21 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -min -303.25 [get_ports {{rast0_data[*]} rast0_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -min -298.90 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -min -290.84 [get_ports {geom_ready {scan_out[1]} {scan_out[2]}}]

@@ -20,31 +20,34 @@ set_timing_derate -late 1.0500
 set_load -pin_load 4.0000 [get_ports {geom_ready {rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast4_data[*]} rast4_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready {scan_out[*]}}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {axi_clk axi_rst_n clk {geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid scan_en {scan_in[*]}}]
 
-# axi_clk reaches u_axi_regs.coverage_hi[10]$_DFFE_PP_/CLK at 337.4 ps early and 386.1 ps late
+# axi_clk reaches u_axi_regs.clear_toggle$_SDFFE_PP0P_/CLK at 339.7 ps early and 388.7 ps late
 
-# clk reaches u_bbox.box_data[53]$_DFFE_PP_/CLK at 343.9 ps early and 393.6 ps late
+# clk reaches u_batch_control.batch_open$_SDFFE_PP0P_/CLK at 348.0 ps early and 395.5 ps late
 
 # axi_clk ports
-set_input_delay -clock axi_clk -max 1566.08 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_input_delay -clock axi_clk -min 337.44 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_output_delay -clock axi_clk -max 797.66 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
-set_output_delay -clock axi_clk -min -341.18 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_input_delay -clock axi_clk -max 1568.71 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_input_delay -clock axi_clk -min 339.75 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_output_delay -clock axi_clk -max 794.94 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_output_delay -clock axi_clk -min -343.40 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # clk ports
-set_input_delay -clock clk -max 628.58 [get_ports {scan_en {scan_in[*]}}]
-set_input_delay -clock clk -max 863.58 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
-set_input_delay -clock clk -max 923.58 [get_ports {{geom_data[*]} geom_valid rst_n}]
-set_input_delay -clock clk -min 343.89 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
-set_output_delay -clock clk -max -149.70 [get_ports {{scan_out[0]}}]
-set_output_delay -clock clk -max -142.73 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -max -129.51 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -max -122.47 [get_ports {{scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -max -108.89 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -max 105.49 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid}]
-set_output_delay -clock clk -max 112.53 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
-set_output_delay -clock clk -max 145.30 [get_ports {geom_ready}]
-set_output_delay -clock clk -min -393.58 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -380.00 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -min -372.96 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -min -359.74 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -min -352.77 [get_ports {geom_ready {scan_out[0]}}]
+set_input_delay -clock clk -max 630.51 [get_ports {scan_en {scan_in[*]}}]
+set_input_delay -clock clk -max 865.51 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
+set_input_delay -clock clk -max 925.51 [get_ports {{geom_data[*]} geom_valid rst_n}]
+set_input_delay -clock clk -min 347.99 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
+set_output_delay -clock clk -max -149.80 [get_ports {{scan_out[1]} {scan_out[2]}}]
+set_output_delay -clock clk -max -139.69 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -max -134.08 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -max -130.25 [get_ports {{scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -max -125.61 [get_ports {{scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -max -112.99 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -max 100.92 [get_ports {{rast0_data[*]} rast0_valid}]
+set_output_delay -clock clk -max 104.75 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid}]
+set_output_delay -clock clk -max 109.39 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
+set_output_delay -clock clk -max 145.20 [get_ports {geom_ready}]
+set_output_delay -clock clk -min -395.51 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -382.90 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -min -378.25 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -min -374.42 [get_ports {{rast0_data[*]} rast0_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -min -368.81 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -min -358.70 [get_ports {geom_ready {scan_out[1]} {scan_out[2]}}]

@@ -20,31 +20,34 @@ set_timing_derate -late 1.0500
 set_load -pin_load 4.0000 [get_ports {geom_ready {rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast4_data[*]} rast4_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready {scan_out[*]}}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {axi_clk axi_rst_n clk {geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid scan_en {scan_in[*]}}]
 
-# axi_clk reaches u_axi_regs.coverage_hi[10]$_DFFE_PP_/CLK at 461.4 ps early and 529.8 ps late
+# axi_clk reaches u_axi_regs.clear_toggle$_SDFFE_PP0P_/CLK at 464.7 ps early and 533.5 ps late
 
-# clk reaches u_bbox.box_data[53]$_DFFE_PP_/CLK at 454.4 ps early and 520.9 ps late
+# clk reaches u_batch_control.batch_open$_SDFFE_PP0P_/CLK at 462.5 ps early and 526.4 ps late
 
 # axi_clk ports
-set_input_delay -clock axi_clk -max 1709.77 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_input_delay -clock axi_clk -min 461.44 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
-set_output_delay -clock axi_clk -max 655.30 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
-set_output_delay -clock axi_clk -min -466.50 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_input_delay -clock axi_clk -max 1713.45 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_input_delay -clock axi_clk -min 464.72 [get_ports {axi_rst_n {s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
+set_output_delay -clock axi_clk -max 651.44 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
+set_output_delay -clock axi_clk -min -469.61 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # clk ports
-set_input_delay -clock clk -max 990.95 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
-set_input_delay -clock clk -max 1050.95 [get_ports {{geom_data[*]} geom_valid rst_n}]
-set_input_delay -clock clk -max 3520.95 [get_ports {scan_en {scan_in[*]}}]
-set_input_delay -clock clk -min 454.38 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
-set_output_delay -clock clk -max -11.72 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid}]
-set_output_delay -clock clk -max -2.02 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
-set_output_delay -clock clk -max 21.57 [get_ports {geom_ready}]
-set_output_delay -clock clk -max 2491.57 [get_ports {{scan_out[0]}}]
-set_output_delay -clock clk -max 2500.79 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -max 2518.28 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -max 2527.98 [get_ports {{scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -max 2545.62 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -520.95 [get_ports {{scan_out[3]}}]
-set_output_delay -clock clk -min -503.31 [get_ports {{rast2_data[*]} rast2_valid {rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
-set_output_delay -clock clk -min -493.61 [get_ports {{rast0_data[*]} rast0_valid {rast1_data[*]} rast1_valid {rast4_data[*]} rast4_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
-set_output_delay -clock clk -min -476.12 [get_ports {{scan_out[1]} {scan_out[2]}}]
-set_output_delay -clock clk -min -466.90 [get_ports {geom_ready {scan_out[0]}}]
+set_input_delay -clock clk -max 996.44 [get_ports {rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready}]
+set_input_delay -clock clk -max 1056.44 [get_ports {{geom_data[*]} geom_valid rst_n}]
+set_input_delay -clock clk -max 3526.44 [get_ports {scan_en {scan_in[*]}}]
+set_input_delay -clock clk -min 462.53 [get_ports {{geom_data[*]} geom_valid rast0_ready rast1_ready rast2_ready rast3_ready rast4_ready rast5_ready rast6_ready rast7_ready rst_n scan_en {scan_in[*]}}]
+set_output_delay -clock clk -max -20.36 [get_ports {{rast0_data[*]} rast0_valid}]
+set_output_delay -clock clk -max -15.10 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid}]
+set_output_delay -clock clk -max -9.18 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid}]
+set_output_delay -clock clk -max 18.42 [get_ports {geom_ready}]
+set_output_delay -clock clk -max 2488.42 [get_ports {{scan_out[1]} {scan_out[2]}}]
+set_output_delay -clock clk -max 2501.84 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -max 2509.64 [get_ports {{scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -max 2514.90 [get_ports {{scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -max 2520.82 [get_ports {{scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -max 2537.47 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -526.44 [get_ports {{scan_out[3]}}]
+set_output_delay -clock clk -min -509.78 [get_ports {{rast3_data[*]} rast3_valid {rast5_data[*]} rast5_valid {rast6_data[*]} rast6_valid {rast7_data[*]} rast7_valid {scan_out[16]} {scan_out[17]} {scan_out[18]} {scan_out[19]} {scan_out[24]} {scan_out[25]} {scan_out[26]} {scan_out[27]} {scan_out[28]} {scan_out[29]} {scan_out[30]} {scan_out[31]} {scan_out[32]} {scan_out[33]} {scan_out[34]} {scan_out[35]}}]
+set_output_delay -clock clk -min -503.87 [get_ports {{rast1_data[*]} rast1_valid {rast2_data[*]} rast2_valid {rast4_data[*]} rast4_valid {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]} {scan_out[20]} {scan_out[21]} {scan_out[22]} {scan_out[23]}}]
+set_output_delay -clock clk -min -498.61 [get_ports {{rast0_data[*]} rast0_valid {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]}}]
+set_output_delay -clock clk -min -490.81 [get_ports {{scan_out[0]}}]
+set_output_delay -clock clk -min -477.38 [get_ports {geom_ready {scan_out[1]} {scan_out[2]}}]
