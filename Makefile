@@ -254,8 +254,9 @@ signoff:
 signoff-partition: eco-src
 	$(SIGNOFF) run signoff/binner_partition$(G).toml -j $(SIGNOFF_CORES)
 
+# Both tops are judged at their release bars, with nothing open.
 signoff-top: eco-src
-	$(SIGNOFF) run signoff/binner$(G).toml $(if $(G),--release) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/binner$(G).toml --release -j $(SIGNOFF_CORES)
 
 # the grade's partition and then its top, whose power and levels read the
 # partition's run
