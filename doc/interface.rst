@@ -1,7 +1,7 @@
 Interface
 =========
 
-Oronsay-BIN is seen by the GPU through four interfaces: the geometry stream from the geometry engine, eight raster links to the raster engines, an AXI4-Lite register port, and the scan port. Every port of the top level ``binner`` is listed below, then the port of the hardened partition ``binner_partition``. Cycle numbers count core clock (``clk``) cycles. A handshake happens in a cycle whose rising edge at the end sees both valid and ready high. The document describes release 1.1, which is release 1.0 with the command ``COMMAND.CLEAR`` added (section Counter clear). Release 1.0 has no such command.
+Oronsay-BIN is seen by the GPU through four interfaces: the geometry stream from the geometry engine, eight raster links to the raster engines, an AXI4-Lite register port, and the scan port. Every port of the top level ``binner`` is listed below, then the port of the hardened partition ``binner_partition``. Cycle numbers count core clock (``clk``) cycles. A handshake happens in a cycle whose rising edge at the end sees both valid and ready high. The document describes release 1.5, which has the function of release 1.1 with resets of any width from one cycle (section Resets). Release 1.1 is release 1.0 with the command ``COMMAND.CLEAR`` added (section Counter clear). Release 1.0 has no such command.
 
 Top-level ports
 ---------------

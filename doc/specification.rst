@@ -12,10 +12,12 @@ ASAP7 at 850 MHz with RVT and LVT cells only.
 
 The ports, word formats, registers, close rules and port latencies are given
 in the interface document and are not repeated here. This specification
-describes release 1.1, which is release 1.0 with one more command, the
-counter clear (``COMMAND.CLEAR``). It is added to the routed top of release
-1.0 by an ECO, and the partitions are not changed. Release 1.2 is the same
-function at 900 MHz (section Timing budgets, 900 MHz grade).
+describes release 1.5. Release 1.1 is release 1.0 with one more command, the
+counter clear (``COMMAND.CLEAR``), added to the routed top of release 1.0 by
+an ECO. Release 1.2 is the same function at 900 MHz (section Timing budgets,
+900 MHz grade). Release 1.5 takes resets of any width from one cycle at both
+speeds (section Resets), and lays out every level of both speeds from
+release 1.1's sources with that repair.
 
 Function
 --------
@@ -470,6 +472,12 @@ get an earliest arrival above 0 ps (below), and the partition's design is
 held to the SRAM views' transition limit of 227 ps, which the timer applies
 to no input pin by itself. Synthesis reads the constraints without that
 limit, which is the layout's to meet.
+
+Release 1.5 is release 1.4 with the short reset repair (section Resets),
+under the same configurations, constraints, bars, face and phase window,
+both levels laid out anew from synthesis. At 850 MHz the top is laid out
+from release 1.1's sources too, in place of release 1.1's ECO on the routed
+top of release 1.0, with the face of release 1.1.
 
 Release 1.4 sets these bars beside the locked limits, in the grade's
 configurations and the project's own checks. The hold cells are counted by
