@@ -139,8 +139,15 @@ proc read_tree_constraints {sdc_file} {
 }
 
 # The input ports' own hold margin is taken off their earliest input delay,
-# for the stages that repair hold. The sign-off constraints stay as written.
+# and the paths between the clocks get their extra hold requirement, for
+# the stages that repair hold. The sign-off constraints stay as written.
 proc tighten_input_hold {} {
+    # Only register endpoints: at an output port a minimum delay takes the
+    # place of the port's own hold check, which the repair then left alone.
+    foreach {launch capture crossing_extra} $::crossing_hold_extra {
+        set_min_delay $crossing_extra -from [get_clocks $launch] -to [all_registers -clock $capture -data_pins]
+        puts "$launch to $capture: hold repaired to $crossing_extra ps above the margin at registers"
+    }
     set extra [expr {$::input_hold_margin - $::hold_margin}]
     if {$extra <= 0} return
     foreach {reference ports} [list $::outside $::geometry_inputs $::outside $::raster_inputs \
@@ -159,11 +166,6 @@ proc tighten_input_hold {} {
         set_min_delay $extra -to $pins
         puts "partition pins: hold repaired to $::input_hold_margin ps at [llength $pins] pins with raised budgets"
     }
-    # Only register endpoints: at an output port a minimum delay takes the
-    # place of the port's own hold check, which the repair then left alone.
-    if {$::crossing_hold_margin} {
-        set_min_delay $extra -from [get_clocks axi_clk] -to [all_registers -clock clk -data_pins]
-        puts "axi_clk to clk: hold repaired to $::input_hold_margin ps at registers"
-    }
+}
 }
 

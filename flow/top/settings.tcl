@@ -71,7 +71,14 @@ set hold_margin 6
 set input_hold_margin $hold_margin
 set partition_raised_pins {}
 set hold_only_missed 0
-set crossing_hold_margin 0
+# The integration notes publish a clock phase window: axi_clk may reach the
+# block's pins up to 38 ps after clk and 39 ps before it. The 850 MHz
+# constraints time the crossings with the common 8 ps of hold uncertainty
+# alone, so the repair holds them to the window and 10 ps for the flow's
+# reading of the trees (launch clock, capture clock, extra ps). Release
+# 1.1's base top met the window by its own tree; release 1.5's first 850 MHz
+# top left 30.2 ps from clk to axi_clk.
+set crossing_hold_extra {clk axi_clk 48 axi_clk clk 49}
 if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
     set input_hold_margin 16
     # From release 1.4 hold is repaired only at the endpoints that miss the
@@ -84,11 +91,12 @@ if {[info exists ::env(TOP_GRADE)] && $::env(TOP_GRADE) eq "900"} {
     # input delay above 0 (the grade's partition constraints), and the top
     # repairs the paths into them with the input ports' margin.
     set partition_raised_pins {u_partition_*/bcast_valid u_partition_*/bcast_data[*] u_partition_*/rst_n}
-    # Sign-off reads the late leaves of the clk tree up to 10 ps later at the
-    # fast corner than the flow does (368.9 against 358.9 ps at a counter of
-    # the AXI registers in release 1.5's first build). On paths from axi_clk
-    # to clk nothing cancels that, so they take the input ports' margin.
-    set crossing_hold_margin 1
+    # The grade's constraints carry the window in their uncertainty between
+    # the clocks. Sign-off reads the late leaves of the clk tree up to 10 ps
+    # later at the fast corner than the flow does (368.9 against 358.9 ps at
+    # a counter of the AXI registers in release 1.5's first build). On paths
+    # from axi_clk to clk nothing cancels that, so they take 10 ps more.
+    set crossing_hold_extra {axi_clk clk 10}
 }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 40
