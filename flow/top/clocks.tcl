@@ -167,5 +167,4 @@ proc tighten_input_hold {} {
         puts "partition pins: hold repaired to $::input_hold_margin ps at [llength $pins] pins with raised budgets"
     }
 }
-}
 
