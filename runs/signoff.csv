@@ -4,18 +4,18 @@ binner,bench_binning_cycles,2295
 binner,bench_replay_idle_cycles,0
 binner,bench_turnaround_cycles,10
 binner,binning_excess_cycles,-3
-binner,cell_area_um2,1842.58
+binner,cell_area_um2,1843.54
 binner,core_area_um2,160744
 binner,die_area_um2,160744
 binner,excepted_endpoints,0
 binner,exceptions,2
-binner,hold_slack_ns,0.007323
+binner,hold_slack_ns,0.006808
 binner,period_ns,1.176
 binner,power_mw,280.5
-binner,setup_slack_ns,0.04852
+binner,setup_slack_ns,0.060357
 binner,synth_cells,7730
 binner,timed_endpoints,13246
-binner,wire_length_um,176497
+binner,wire_length_um,176826
 binner-eco1,bench_binning_bound_cycles,2298
 binner-eco1,bench_binning_cycles,2295
 binner-eco1,bench_replay_idle_cycles,0
