@@ -414,6 +414,62 @@ the netlists and parasitics of the sign-off runs of the development build
 whose layouts equal the release build's (run record Release 1.4, section
 Sums). The power and drop are those runs' figures.
 
+Release 1.5: resets of any width
+--------------------------------
+
+Release 1.5 takes ``rst_n`` and ``axi_rst_n`` low for any number of cycles
+from one (section Resets below, and the interface document, section
+Resets). It replaces release 1.1 at 850 MHz and release 1.4 in the grade.
+Both levels of both speeds were laid out anew, so every view differs in its
+contents, and ``make handoff`` and ``make handoff-900`` write and check them
+into ``build/handoff`` and ``build/grade_900/handoff``, with the stand-alone
+constraints committed in ``constraints/handoff`` and
+``constraints/handoff/grade_900``. At 850 MHz the top is now laid out from
+release 1.1's sources, so its views come from ``build/top`` and no longer
+from the ECO's folder.
+
+Nothing differs at the block's pins. The outline, all 1,611 pin entries of
+both tops (names, shapes, layers, positions and order, supply pins
+included) were compared with the routed top of release 1.1 and are
+identical. The port budgets, the partition's input budgets of release 1.4
+and the clock phase window are unchanged. The reset inputs now also reach
+the ready flip-flops of ``geom_ready`` and the AXI readies directly, within
+the same input budgets (530 ps for ``rst_n``, 1,180 ps for ``axi_rst_n``).
+
+.. list-table:: Release 1.5 at the block's pins (fast corner)
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz, release 1.1 / 1.5
+     - 900 MHz, release 1.4 / 1.5
+   * - ``clk`` insertion at FF, mean over the top's flip-flops
+     - 307.8 / 304.2 ps
+     - 262.8 / 344.8 ps
+   * - ``axi_clk`` insertion at FF, mean over 78 flip-flops
+     - 281.7 / 283.6 ps
+     - 245.0 / 302.4 ps
+   * - clock phase window, measured late and early (hold at FF)
+     - 38.3 and 39.9 / 58.6 and 97.8 ps
+     - 46.8 and 47.1 / 60.3 and 48.6 ps
+   * - power on the workload, TT
+     - 280.5 / 280.28 mW
+     - 126.3 / 127.4 mW
+   * - static drop, partition / top
+     - 0.639% + 1.576% / 0.589% + 1.575% (2.164% in all)
+     - 0.355% + 0.691% / 0.344% + 0.696%
+
+In the grade the mean insertion at FF rose by 82.0 ps at the top's
+flip-flops and by 57.4 ps on ``axi_clk`` against release 1.4, whose own
+figures had fallen by some 30 to 40 ps against release 1.3. The cause was
+not traced. The views give each level's insertion, against which the chip
+balances its tree. The 850 MHz top's hold repair now holds the paths between the two clocks to
+the published window with 10 ps to spare in the flow's reading, because
+its constraints time the crossings with the common 8 ps of hold uncertainty
+alone. The insertion delays and windows come from ``make clock-insertion``
+and ``make clock-insertion-900`` at the fast corner on the netlists and
+parasitics of the sign-off runs of builds whose layouts equal the release
+build's (run record Release 1.5, section Sums).
+
 Views
 -----
 

@@ -7,8 +7,8 @@ the sign-off command where the stage says so. The records named in the last
 column give the paths, the cause and the fix. ``binner.png`` (the routed top)
 and ``binner_partition_place.png`` (the placed partition) are made by ``make
 runs-pictures`` from the release build of commit 4c75537. ``binner_900.png``, the
-routed top of the 900 MHz grade in release 1.4, is made by ``make
-runs-picture-grade`` from the release build of commit 805d19b.
+routed top of the 900 MHz grade in release 1.5, is made by ``make
+runs-picture-grade`` from the release build of commit 8f6438c.
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +513,83 @@ runs-picture-grade`` from the release build of commit 805d19b.
      - 0
      - 13,426 and 160,744
      - ``release-1.4.rst``
+   * - E2
+     - binner-eco1 on release 1.5's first base top, 898c510 (the counter clear by ECO)
+     - plan stopped at a delay cell on ``s_axi_wdata[8]``; once mended, detailed route left 1,456 violations after four calls; the top is laid out from release 1.1's sources since
+     -
+     -
+     -
+     -
+     - 1,456
+     - 160,744
+     - ``release-1.5.rst``
+   * - P16
+     - binner_partition, 9e1912b (short reset repair, from the patched copy)
+     - routed; recording run, then SIGNOFF PASS (29) in the release run; 3,194.7 um2, 34.30 mW, drop 0.589%
+     - +118.2 ps by sign-off
+     - 0
+     - +15.8 ps fast by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``release-1.5.rst``
+   * - P17
+     - binner_partition_900, 9e1912b
+     - routed; recording run, then SIGNOFF PASS (30); 306 hold cells, 3,149.8 um2, 15.13 mW, drop 0.344%
+     - +74.2 ps by sign-off
+     - 0
+     - +9.1 ps fast by sign-off
+     - 0
+     - 0
+     - 13,426
+     - ``release-1.5.rst``
+   * - T20
+     - binner_900, first build (against P17's views)
+     - routed; sign-off slack only: -1.9 ps hold at FF, ``clear_toggle`` to ``g_counter[4].full[1]``, capture clock 10 ps later than the flow's
+     - +62.1 ps by sign-off
+     - 0
+     - -1.9 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.5.rst``
+   * - T21
+     - binner_900, 046f24d (axi_clk to clk repaired with 10 ps more)
+     - routed (flow): -8.7 ps hold at FF into ``scan_out[3]``, whose port check the minimum delay had replaced
+     -
+     - 0
+     - -8.7 ps fast (flow)
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.5.rst``
+   * - T22
+     - binner_900, 9e1912b (the margin at register endpoints only)
+     - routed; recording run, then SIGNOFF PASS (31) with --release; 450 hold cells, 1,810.6 um2, 127.42 mW, drop 0.696%; flat +55.9 / +1.2 ps; checks-final-900 19 of 19
+     - +74.3 ps by sign-off
+     - 0
+     - +6.6 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.5.rst``
+   * - T23
+     - binner, 9e1912b (from release 1.1's sources)
+     - routed; SIGNOFF PASS (30) with --release; phase window measured 30.2 ps late, below the published 38 ps
+     - +48.5 ps by sign-off
+     - 0
+     - +7.3 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.5.rst``
+   * - T24
+     - binner, 8f6438c (crossings repaired to the window)
+     - routed; SIGNOFF PASS (30) with --release; checks-final 15 of 15; 280.28 mW, drop 1.575%; window 58.6 ps late, 97.8 ps early
+     - +60.4 ps by sign-off
+     - 0
+     - +6.8 ps fast by sign-off
+     - 0
+     - 0
+     - 160,744
+     - ``release-1.5.rst``
