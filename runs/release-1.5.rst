@@ -314,3 +314,6 @@ Known weaknesses and what was not checked
 - The release run is one ``make signoff`` on 9e1912b and the 850 MHz top's
   lane (layout, sign-off, own checks and hand-off) on 8f6438c, not one
   run start to finish on 8f6438c.
+- The exit report (``make exit-report``, ``make exit-report-grade``) was not
+  written again from release 1.5's build; it still gives releases 1.0 and
+  1.4.
