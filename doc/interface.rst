@@ -190,7 +190,7 @@ Each triangle is issued to the partitions by the top in its issue cycle and hold
 
 ``issue(i) = max(g(i) + 5, issue(i-1) + max(1, K(i-1)))``
 
-unless a partition has run out of input credits (a partition that waits for a free buffer, or that still catches up with the top after such a wait, section Two-buffer cost). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. Triangle i is accepted by cycle issue(i-1) + max(1, K(i-1)) - 5 when it is presented by then.
+unless a partition has run out of input credits (a partition that waits for room in its buffers, or that still catches up with the top after such a wait, section Two-buffer cost). ``geom_ready`` falls when the skid buffer is full, so a stream presented without gaps is accepted at that rate. Triangle i is accepted by cycle issue(i-1) + max(1, K(i-1)) - 5 when it is presented by then.
 
 A close after a triangle (``flush``, slots and budget) is decided in the issue cycle of the closing triangle. A close before a ``new_state`` triangle i is decided in cycle ``max(g(i) + 5, issue(i-1) + 1)``, the first cycle in which triangle i is the top's next candidate. When the issue slot is still held in that cycle, the close is sent at once in a word without a triangle, and triangle i follows in its issue cycle as index 0 of a new batch. A ``COMMAND.FLUSH`` write accepted at the rising edge that ends core cycle A is decided in cycle A + 2. If a stored triangle is issued in that cycle, the close rides on it as a close before it. Otherwise the close is sent as a word of its own, during a hold too. A close word waits only for a credit of every partition. A ``FLUSH`` therefore never delays a triangle, and the issue formula above holds with it.
 
@@ -202,7 +202,7 @@ A close is without contention when replay of every earlier batch has finished on
 Two-buffer cost
 ~~~~~~~~~~~~~~~
 
-A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released, and then for at most 4 more cycles. Once the FIFO is full, the top stops. A partition runs out of room only while both of its buffers hold batches that it has not yet replayed, as where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle, or where batches close behind a triangle that covers many bins of the partition, so that their replay waits for its walk. The partition bins the words that waited only after the release, one cycle a bin, while the top has already spent their cycles, so the top can stop again each time the FIFO fills until the partition has caught up. In all, binning loses at most the cycles of the span from the issue cycle of the waiting batch's first triangle for that partition until 4 cycles after the last word of the batches in the buffer that is released first is taken on that link. Over a stream, it loses at most the cycles that lie in one or more such spans, of any batch that waits in any partition. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition, in the same partition in every draw, and the other triangles in the other partitions in turn, keep the stated rate for every D up to 8 with P / D below two thirds. Replay goes on from one batch into the next on a link without an idle cycle when all of these hold:
+A partition stores batches in two buffers, up to four batches in a buffer. A batch takes a free buffer, or is appended to the buffer that waits for replay once it has arrived whole in the partition's input FIFO (specification, section Batch swap, rule 4). When there is no room, the words of the next batch for that partition wait in its input FIFO until a buffer is released that no batch ahead of it takes, or until the batch can be appended, and then, once the words ahead of them have been binned, for at most 4 more cycles. A batch that waits behind another batch waiting for a free buffer therefore takes only a buffer released after the one that the other batch takes. Once the FIFO is full, the top stops. A partition runs out of room only while both of its buffers hold batches that it has not yet replayed, as where one partition receives most of the primitives of consecutive batches, so that its raster link is busy nearly every cycle, or where batches close behind a triangle that covers many bins of the partition, so that their replay waits for its walk. The partition bins the words that waited only when their wait ends, one cycle a bin, while the top has already spent their cycles, so the top can stop again each time the FIFO fills until the partition has caught up. In all, binning loses at most the cycles of the span from the issue cycle of the waiting batch's first triangle for that partition until 4 cycles after that link takes the last word of the batches that held, before it, the buffer that it takes or is appended to. Over a stream, it loses at most the cycles that lie in one or more such spans, of any batch that waits in any partition. Streams of one-bin triangles in which every draw of D triangles ends with ``flush`` and its last P triangles fall in one partition, in the same partition in every draw, and the other triangles in the other partitions in turn, keep the stated rate for every D up to 8 with P / D below two thirds. Replay goes on from one batch into the next on a link without an idle cycle when all of these hold:
 
 * the next batch was closed at least 10 cycles before the cycle in which the first primitive of the current batch's last bin is valid
 * when the first triangle for that partition of the current batch was issued, and again when that of the next batch was issued, the last word on that link of every batch older than the one before it had already been taken

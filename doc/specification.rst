@@ -61,8 +61,8 @@ bin of any partition, and otherwise holds each triangle for K cycles, where K
 is the largest number of bins that it covers in one partition. Every
 partition writes one mask word a cycle, so it keeps pace with the top and its
 input FIFO holds only the words in flight, except during and after a wait for
-a free buffer (section Two-buffer cost). The issue cycle of each triangle is
-given in the interface document, section Rate and close decision.
+room in its buffers (section Two-buffer cost). The issue cycle of each
+triangle is given in the interface document, section Rate and close decision.
 
 Replay order
 ~~~~~~~~~~~~
@@ -106,7 +106,7 @@ one primitive. A partition that closes a batch every few cycles therefore
 appends batches that have arrived whole to the buffer that waits for replay,
 up to four batches a buffer (section Batch swap, rule 4). When neither buffer
 has room, the words of the next batch wait in the input FIFO, and the top
-stops once that FIFO is full. After the release the partition bins the words
+stops once that FIFO is full. After the wait the partition bins the words
 that waited, one cycle a bin, behind the top, which therefore stops again
 whenever the FIFO fills until the partition has caught up. This happens, for
 example, when one partition receives most of the primitives of consecutive
